@@ -124,7 +124,7 @@ that transferred the tile's beat 0. The limit is 20 cycles.
 Tile encoding
 -------------
 
-Every tile is coded in one of three kinds. The key of a tile is its eight
+Every tile is coded as raw, delta or predictive, and a restart has a code of its own. The key of a tile is its eight
 endpoints, the minimum and maximum of each channel over the 16 pixels.
 
 History. The slice keeps ``HISTORY_ENTRIES`` entries (12; readable in the ``ID``
@@ -229,8 +229,10 @@ Pairing rule for a receiver: per slice, the size codes of the metadata port and
 the tiles of the compressed stream pair in order. When a restart code with
 number N and a restart beat with number N have both been seen, every code before
 that restart code and every beat before that restart beat that is still unpaired
-is discarded, and pairing starts again after both. A receiver clears its copy of
-the history at each restart.
+is discarded, and pairing starts again after both. A run of beats that a core
+reset cut before its ``cs_last`` ends at the restart beat and is discarded too.
+Before the first restart seen after power-up nothing is paired. A receiver
+clears its copy of the history at each restart.
 
 Metadata port (south edge, below the west end)
 ----------------------------------------------
