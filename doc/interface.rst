@@ -304,13 +304,13 @@ read returns the whole word. Unmapped addresses read as zero and ignore writes.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0
+     - see below
      - [0] ``BIST_BUSY``, [1] ``BIST_DONE``, [2] ``BIST_PASS``,
        [3] ``BIST_REFUSED``, [4] ``FLUSH_PENDING``, [5] ``CONFIG_PENDING``
    * - 0x010
      - ``BIST_FAIL``
      - RO
-     - 0
+     - see below
      - bit 4s+m set when macro m of slice s failed (m: 0 history pixels 0 to 7,
        1 history pixels 8 to 15, 2 staging bits 63:0, 3 staging bits 127:64)
 
@@ -334,7 +334,12 @@ Requests that meet on one resource:
 
 The core-side copy of ``META_IDLE`` is not cleared by ``rst_n``. After
 ``hresetn`` the register block sends its reset value to the core side without
-any access.
+any access, and ``CONFIG_PENDING`` reads 1 until it has arrived. The BIST bits
+of ``STATUS`` and ``BIST_FAIL`` show the core side's BIST status, which
+``hresetn`` does not clear and ``rst_n`` does (all zero). While ``BIST_BUSY``
+is 1, the other BIST bits are not defined. ``BIST_BUSY`` reads 1 at the latest
+16 ``hclk`` cycles after the data phase of a ``BIST_START`` write that starts a
+run.
 
 BIST
 ----
@@ -346,7 +351,8 @@ to 63. A run is requested by ``CTRL.BIST_START`` or by the TAP's ``MBIST_RUN``.
 
 On a request the controller sets ``BIST_BUSY`` and clears ``BIST_DONE``,
 ``BIST_PASS``, ``BIST_REFUSED`` and the fail map, and first holds every slice:
-``rb_ready`` falls in every slice within 10 core cycles. After a full round trip
+``rb_ready`` falls in every slice at the latest 32 core cycles after the data
+phase of the ``BIST_START`` write or the Update-IR of ``MBIST_RUN``. After a full round trip
 of the south-band pipeline it checks that every slice is drained (staging
 buffer, pipeline, output queue and size-code queue empty). If one is not, it
 releases the hold, sets ``BIST_REFUSED``, clears ``BIST_BUSY``, and nothing is
@@ -362,7 +368,8 @@ JTAG TAP (west edge)
 Ports ``tck``, ``tms``, ``tdi``, ``trst_n`` (in) and ``tdo`` (out). The TAP
 controller follows IEEE 1149.1. ``tms`` and ``tdi`` are sampled on the rising
 edge of ``tck``; ``tdo`` changes on the falling edge and holds its last value
-outside the Shift states (there is no output enable). The instruction register
+outside the Shift states. The strip has no output enable for it, which departs
+from IEEE 1149.1, where TDO floats outside the Shift states. The instruction register
 has 4 bits and captures 0101. After Test-Logic-Reset the instruction is IDCODE.
 Registers shift least significant bit first.
 

@@ -1,0 +1,194 @@
+VYATKA-CCE design review
+========================
+
+The plan of VYATKA-CCE was reviewed by reading it against the requirements. The
+review worked concrete cases through the plan step by step (queue occupancy,
+resets and mode changes, budgets across the levels and corners, the power and
+test plans) and kept only faults that a case could show. Findings 1 to 12 came
+from the first review. Findings 13 to 16 came from a second reading of the plan
+after those fixes were in. Each fix is now part of the specification, the
+interface specification or both.
+
+Each row names the testbench run or the sign-off run that must show that the
+fix holds. The last column says whether that run exists yet. Results are added
+when the runs are made, and none is claimed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 28 16 12
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - run exists
+   * - 1
+     - With a 16-beat output queue, every tile raw and ``cs_ready`` high, tile
+       k+4 reserves while 12 beats are in flight and 2 are still draining, and
+       asks for 4 more. Its reservation slips by 2 cycles every 4 tiles, so the
+       strip makes 114 GB/s. After about 290 tiles the staging buffer is full
+       and the latency goes past 20 cycles.
+     - high
+     - Output queue of 20 beats and size-code queue of five codes, derived from
+       the reservation loop. Any added pipeline stage re-derives both.
+     - ``test=workload``, with ``input_gb_per_s`` at least 128 and
+       ``latency_cycles`` at most 20, at the length of finding 15
+     - no, the testbench is not yet written
+   * - 2
+     - After a core reset the index register and the history macros keep their
+       old contents. A first tile equal to one sent before the reset is coded
+       as a delta against an entry that the decoder never received.
+     - medium
+     - Match-valid bit, delta only with a valid match, valid bits and victim
+       pointer cleared by the reset, a restart sent first.
+     - ``test=reset_core``: reset in mid-traffic, then the last tile again,
+       checked by the testbench's decoder
+     - no, the testbench is not yet written
+   * - 3
+     - Ties go to the lower index. Tiles of text share one key, so a repeated
+       glyph is coded against an older glyph and costs 27 bytes where 3 would
+       do.
+     - low
+     - Ties go to the most recently written entry.
+     - ``test=history``: repeated tiles with equal keys, sizes compared with
+       the model
+     - no, the testbench is not yet written
+   * - 4
+     - ``HISTORY_ENTRIES`` is set after the first synthesis and published
+       nowhere. A decoder built for 16 entries, reading a stream from an
+       encoder with 12, decodes tile 13 against the wrong entry.
+     - low
+     - The entry count is readable in the ``ID`` register and stated in the
+       interface specification.
+     - ``test=ahb``: the ``ID`` register read and compared with the model
+     - no, the testbench is not yet written
+   * - 5
+     - BIST started while tiles are buffered overwrites the staging buffer,
+       whose pointers still show 80 beats, and leaves key-table entries valid
+       over history words that BIST has zeroed.
+     - high
+     - BIST starts only when every slice is drained and is refused otherwise,
+       with idle cycles around the macro switch. The history is cleared and a
+       restart is sent after BIST.
+     - ``test=bist_refused``: BIST requested while ``cs_ready`` is low, refused,
+       no tile lost. ``test=bist_tap``: traffic after BIST decodes correctly.
+     - no, the testbench is not yet written
+   * - 6
+     - A core reset reaches the coalescer before the slices. Beats of a tile
+       leave without their size code, and every later tile of that slice is
+       cut at the wrong beat.
+     - medium
+     - ``cs_last`` on the stream, one reset depth for the slices and the
+       coalescer, a restart first after the reset.
+     - ``test=reset_core``: reset in each cycle of a tile's output with
+       ``cs_ready`` toggling, re-framed by the testbench's decoder
+     - no, the testbench is not yet written
+   * - 7
+     - A TAP reset released through a two-flop synchronizer ignores TMS on the
+       first two TCK edges, so an instruction load that starts at once loads
+       nothing.
+     - medium
+     - ``trst_n`` resets the TAP controller and the instruction register
+       directly.
+     - ``test=reset_tap``: instruction load from the first TCK edge after
+       ``trst_n`` rises
+     - no, the testbench is not yet written
+   * - 8
+     - BIST select held by case analysis in both ``func`` and ``bist`` leaves
+       about 800 macro-mux inputs per slice, and the switch itself, untimed.
+     - medium
+     - No case analysis on BIST select in ``func``, and idle cycles around the
+       switch.
+     - the ``func`` timing reports of sign-off at both levels, which include
+       the macro-mux paths
+     - no, sign-off has not been run at either level
+   * - 9
+     - ``scan_out`` held to 400 ps at 1 GHz is launched by the lockup latch on
+       the falling edge and misses by 35 to 50 ps.
+     - medium
+     - ``scan_out`` is held low by ``test_mode`` outside test mode, so the scan
+       ports carry paths in ``shift`` alone.
+     - sign-off ``sdc`` and ``slack`` in ``func``, with ``scan_out`` constant
+     - no, sign-off has not been run at either level
+   * - 10
+     - With a top share of 1.8%, the staging macros of neighbouring slices
+       under one bump cell give 1.8% to 3.7% of drop before any logic is
+       counted.
+     - medium
+     - The limit is split into 2.0% for the top and 0.4% for the slice, the
+       staging macros of neighbouring slices are kept apart, and each bump is
+       modelled as a pad on the straps beneath it.
+     - sign-off ``ir`` at both levels, and the project's scan-shift IR figure
+     - no, neither sign-off nor the scan-shift IR figure has been run
+   * - 11
+     - The slice's limits carry no port budgets. A slice closed against 0 ps
+       outside passes its own sign-off and fails only when timed flat.
+     - medium
+     - The slice's budgets are derived from the top's and set in the slice's
+       own configuration, because a partition's budgets follow the top and are
+       not locked.
+     - the project's flat timing across the levels, in every mode and corner
+     - no, the flat timing is not yet written
+   * - 12
+     - The size check allows 1.5 times the ``cells`` figure, and ``cells`` is
+       twice the plan, so a design at three times the planned count passes.
+     - low
+     - Kept. ``cells`` is a ceiling, because synthesis settings alone move the
+       count by half. The count against 27,000 and 14,000 is the project's own
+       figure, and ``HISTORY_ENTRIES`` is set from it.
+     - the project's cell count at each synthesis
+     - no, synthesis has not been run
+   * - 13
+     - BIST could start after a slice had accepted part of a tile. The drained
+       reports and the start both cross the pipelined south band, so a drained
+       report that left a slice just before it accepted a beat can still
+       reach the controller, which then starts BIST over that beat.
+     - high
+     - On a request the controller first holds every slice (``rb_ready``
+       low), waits a full round trip of the south band, then samples the
+       drained reports, and refuses the run if any slice is not drained.
+     - ``test=bist_refused``
+     - no, the testbench is not yet written
+   * - 14
+     - A core reset alone left compressed beats and size codes unpaired, with
+       no way to realign them. Codes waiting in the coalescer are lost while
+       their tiles' beats have already left, and a reset in the middle of a
+       tile joins the old beats to the next tile.
+     - high
+     - A restart beat on the compressed stream, flagged by the new port
+       ``cs_restart``, carries a 6-bit restart number that no reset clears.
+       The restart code carries the same number, and the interface
+       specification gives receivers a pairing rule.
+     - ``test=reset_core``
+     - no, the testbench is not yet written
+   * - 15
+     - A throughput run of 400 tiles cannot see a queue that is one tile too
+       shallow. With a 21-cycle reservation loop the strip makes 121.9 GB/s,
+       yet 400 tiles fill only about 76 of the 128 staging beats, so
+       ``rb_ready`` never falls and the accepted bytes read 128 GB/s.
+     - medium
+     - At least 2,000 tiles per slice at full rate, and the run fails if any
+       ``rb_ready`` falls after the first accepted beat.
+     - ``test=workload``
+     - no, the testbench is not yet written
+   * - 16
+     - An AHB-Lite transfer in the first ``hclk`` cycle after ``hresetn``
+       rises was accepted and lost. The two-flop synchronizer holds the
+       register block in reset for two more edges, and a slave cannot refuse
+       an address phase.
+     - medium
+     - An address-phase capture, cleared by ``hresetn`` itself, holds the
+       transfer with ``hreadyout`` low until the register block has left
+       reset.
+     - ``test=reset_fabric``
+     - no, the testbench is not yet written
+
+The stock behavioural model of ``fakeregfile_128x64`` in the platform is
+single-port and writes ``new | old``. The staging and BIST simulations therefore
+need a model written from the macro's Liberty pins. This is an implementation
+note and not a fault of the plan.
+
+The testbench has twelve runs. Four of them (``test=backpressure``,
+``test=reset_min``, ``test=tap`` and ``test=bist_regs``) cover no single finding
+and are not listed above.
