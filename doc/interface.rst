@@ -66,7 +66,9 @@ Reset lengths and the effect of each reset alone:
        ``test_mode``
      - all core-side and register-block state
 
-A core reset discards every tile that a slice holds, including a partly received
+``rst_n`` reaches the slices and the coalescer about six ``clk`` cycles after
+it falls (a synchronizer and the south-band pipeline), so ports can still
+transfer in that window. A core reset discards every tile that a slice holds, including a partly received
 tile, and every size code held in the coalescer. A BIST run in progress is
 abandoned, and the BIST status reads as idle, not done. A flush or BIST request
 from the register block or the TAP whose handshake is cut by a reset of either
@@ -261,7 +263,7 @@ across beats in the order the slice produced them.
 The coalescer closes a slice's beat when it holds 15 codes, when that slice has
 sent no code for ``META_IDLE`` core cycles while the beat holds at least one code
 (never when ``META_IDLE`` is 0), or when a flush request arrives while the beat
-holds at least one code. Slices with a closed beat are served round-robin, so
+holds at least one code. At most one metadata beat is sent every two cycles. Slices with a closed beat are served round-robin, so
 the order of beats of different slices is free and a testbench must not depend
 on it. A slice whose beat is closed and not yet sent holds back its later codes,
 which in the end holds back its tiles at ``rb_ready``.
@@ -321,9 +323,9 @@ Requests that meet on one resource:
   write to ``META_IDLE`` while ``CONFIG_PENDING`` is high is held with
   ``hreadyout`` low until the previous value has been taken, so the core side
   always ends with the last value written. A read returns the last value written.
-- ``FLUSH`` and ``BIST_START`` are carried by handshakes too. A second write of
-  the same bit while its previous request is still in its handshake is held
-  with ``hreadyout`` low in the same way. ``FLUSH_PENDING`` is high until the
+- ``FLUSH`` and ``BIST_START`` are carried by handshakes too. A write to
+  ``CTRL`` while either request is still in its handshake is held with
+  ``hreadyout`` low in the same way, whatever bits it sets. ``FLUSH_PENDING`` is high until the
   core side has taken the flush request.
 - A BIST request from the register block and one from the TAP (instruction
   ``MBIST_RUN``) start one run when either reaches the idle controller; a request
