@@ -1,0 +1,39 @@
+// Behavioural model of fakeregfile_128x64, a 128x64 register file with
+// independent read and write ports
+module fakeregfile_128x64 (
+  input  logic rclk,
+  input  logic ren_in,
+  input  logic [6:0] raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic wclk,
+  input  logic wen_in,
+  input  logic [6:0] waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+  string instance_path;
+
+  initial begin
+    instance_path = $sformatf("%m");
+  end
+
+  // A read and a write of one address at one edge return the old word
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (cce_sram_fault_pkg::path_matches(instance_path)) begin
+        rdata_out <= memory[raddr_in] | (64'd1 << cce_sram_fault_pkg::stuck_bit);
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+endmodule
