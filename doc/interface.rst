@@ -129,7 +129,7 @@ Tile encoding
 Every tile is coded as raw, delta or predictive, and a restart has a code of its own. The key of a tile is its eight
 endpoints, the minimum and maximum of each channel over the 16 pixels.
 
-History. The slice keeps ``HISTORY_ENTRIES`` entries (12; readable in the ``ID``
+History. The slice keeps ``HISTORY_ENTRIES`` entries (8; readable in the ``ID``
 register), each holding a tile's key and its 16 pixels, and a valid bit. After a
 restart (below) all entries are invalid and the victim pointer is 0. Every tile,
 whatever its kind, is written into the entry at the victim pointer after it has
@@ -289,9 +289,9 @@ read returns the whole word. Unmapped addresses read as zero and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0xCC01080C
+     - 0xCC010808
      - [31:24] 0xCC block code, [23:16] revision 0x01, [15:8] slices (8),
-       [7:0] ``HISTORY_ENTRIES`` (12)
+       [7:0] ``HISTORY_ENTRIES`` (8)
    * - 0x004
      - ``CTRL``
      - WO

@@ -6,7 +6,7 @@ from collections import deque
 from dataclasses import dataclass
 from typing import NamedTuple, Sequence
 
-HISTORY_ENTRIES = 12
+HISTORY_ENTRIES = 8
 INDEX_BITS = 4
 
 PIXELS = 16

@@ -239,7 +239,7 @@ def test_tie_goes_to_newer_entry():
 
 
 def test_tie_goes_to_newer_entry_across_wrap():
-    encoder = started()
+    encoder = started(entries=12)
     fillers = [[0x01010101 * k] * 16 for k in range(1, 12)]
     assert [encoder.encode(tile).code for tile in fillers] == [0x85] * 11
     assert encoder.encode(FULL).code == 0x3F
@@ -253,7 +253,7 @@ def test_tie_goes_to_newer_entry_across_wrap():
 def test_history_wrap_evicts_oldest():
     rng = random.Random(11)
     tiles = [[rng.getrandbits(32) for _ in range(16)] for _ in range(13)]
-    encoder = started()
+    encoder = started(entries=12)
     assert [encoder.encode(tile).code for tile in tiles] == [0x3F] * 13
 
     again = encoder.encode(tiles[1])

@@ -1,7 +1,7 @@
 package cce_pkg;
 
   // sizing parameter, part of the stream format
-  localparam int HISTORY_ENTRIES = 12;
+  localparam int HISTORY_ENTRIES = 8;
   localparam int ENTRY_BITS = 4;
 
   // strip
