@@ -263,7 +263,7 @@ across beats in the order the slice produced them.
 The coalescer closes a slice's beat when it holds 15 codes, when that slice has
 sent no code for ``META_IDLE`` core cycles while the beat holds at least one code
 (never when ``META_IDLE`` is 0), or when a flush request arrives while the beat
-holds at least one code. At most one metadata beat is sent every two cycles. Slices with a closed beat are served round-robin, so
+holds at least one code. Slices with a closed beat are served round-robin, so
 the order of beats of different slices is free and a testbench must not depend
 on it. A slice whose beat is closed and not yet sent holds back its later codes,
 which in the end holds back its tiles at ``rb_ready``.

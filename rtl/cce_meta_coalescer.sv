@@ -1,8 +1,9 @@
 // Metadata coalescer. Each slice's size codes land in a small queue whose
 // entries are the slice's credits, and are packed into that slice's beat one
 // per cycle. A beat closes at 15 codes, after META_IDLE cycles without a new
-// code, or on a flush. Closed beats are sent round-robin through one output
-// register, and a slice with a closed beat stops taking codes until it is sent.
+// code, or on a flush, and then moves to the slice's send buffer, so that the
+// slice goes on packing while it waits for its turn. Send buffers are served
+// round-robin through one output register.
 module cce_meta_coalescer (
   input  logic clk,
   input  logic rst_n,
@@ -26,9 +27,12 @@ module cce_meta_coalescer (
   localparam int QUEUE_BITS = $clog2(SC_CREDITS);
 
   logic [SLICES-1:0] closed;
+  logic [SLICES-1:0] held;
   logic [SLICES-1:0] grant;
   logic [3:0] count [SLICES];
+  logic [3:0] held_count [SLICES];
   logic [8*CODES*SLICES-1:0] codes;
+  logic [8*CODES*SLICES-1:0] held_codes;
 
   logic idle_enabled;
 
@@ -133,11 +137,40 @@ module cce_meta_coalescer (
       assign codes[8*(CODES*s+j) +: 8] = value;
     end
 
+    // A closed beat moves to the send buffer once that is free, or in the
+    // cycle its old content is sent
+    logic move;
+    logic held_clock;
+
+    assign move = closed[s] && (!held[s] || grant[s]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[s] <= 1'b0;
+      end else if (move) begin
+        held[s] <= 1'b1;
+      end else if (grant[s]) begin
+        held[s] <= 1'b0;
+      end
+    end
+
+    cce_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(move),
+      .test_enable(scan_en),
+      .gated_clk(held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      held_count[s] <= count[s];
+      held_codes[8*CODES*s +: 8*CODES] <= codes[8*CODES*s +: 8*CODES];
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[s] <= 4'h0;
         closed[s] <= 1'b0;
-      end else if (grant[s]) begin
+      end else if (move) begin
         count[s] <= 4'h0;
         closed[s] <= 1'b0;
       end else begin
@@ -154,11 +187,11 @@ module cce_meta_coalescer (
 
   end
 
-  // Round-robin choice among closed beats, starting at the slice after the
+  // Round-robin choice among send buffers, starting at the slice after the
   // last one served. The choice is registered, so that neither the arbiter
   // nor meta_ready, which arrives late from the L2 side, sits in front of the
   // wide output multiplexer. It is cleared for one cycle after each load,
-  // since the slice just served is still marked closed in that cycle.
+  // since the slice just served may still be marked held in that cycle.
   logic [2:0] next_slice;
   logic [SLICES-1:0] upper;
   logic [SLICES-1:0] candidates;
@@ -166,8 +199,8 @@ module cce_meta_coalescer (
   logic output_free;
   logic load;
 
-  assign upper = closed & ~((SLICES'(1) << next_slice) - 1'b1);
-  assign candidates = (upper != '0) ? upper : closed;
+  assign upper = held & ~((SLICES'(1) << next_slice) - 1'b1);
+  assign candidates = (upper != '0) ? upper : held;
 
   always_ff @(posedge clk) begin
     if (!rst_n || load) begin
@@ -192,9 +225,9 @@ module cce_meta_coalescer (
     chosen_slice = 3'h0;
     chosen_codes = '0;
     for (int s = 0; s < SLICES; s++) begin
-      chosen_count = chosen_count | (count[s] & {4{pick[s]}});
+      chosen_count = chosen_count | (held_count[s] & {4{pick[s]}});
       chosen_slice = chosen_slice | (3'(s) & {3{pick[s]}});
-      chosen_codes = chosen_codes | (codes[8*CODES*s +: 8*CODES] & {(8*CODES){pick[s]}});
+      chosen_codes = chosen_codes | (held_codes[8*CODES*s +: 8*CODES] & {(8*CODES){pick[s]}});
     end
   end
 

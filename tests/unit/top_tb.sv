@@ -318,7 +318,7 @@ module top_tb;
     hresetn = 1'b1;
     ahb_start(1'b0, 12'h000);
     ahb_finish(32'h0, value);
-    check(value == 32'hCC01_080C, $sformatf("ID read in the first cycle after hresetn: %08h, %0d wait states", value, wait_states));
+    check(value == {24'hCC_0108, 8'(cce_pkg::HISTORY_ENTRIES)}, $sformatf("ID read in the first cycle after hresetn: %08h, %0d wait states", value, wait_states));
 
     // and a write in the first cycle after a second reset
     hresetn = 1'b0;
