@@ -1,0 +1,269 @@
+# VYATKA-CCE implementation: the hardened slice, then the strip
+#
+#   make place-slice        slice through detailed placement
+#   make ci-flow            slice through global placement, with its checks
+#   make signoff            both levels to GDS, then the sign-off runs
+#
+# Results go to build/<level>/. Each stage is keyed on a hash of its inputs
+# (build/<level>/keys/), so it is redone when their content changes, not
+# their dates.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on ORFS's command
+# line. DFFHQx4 has no scan twin: the flops stay DFFHQN for scan_replace.tcl.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
+
+SCRIPTS = flow/scripts
+RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+
+# Slice
+SLICE = build/cce_slice
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=flow/cce_slice/config.mk WORK_HOME=$(SLICE)
+SLICE_RESULTS = $(SLICE)/results/asap7/cce_slice/base
+SLICE_SYNTH_INPUTS = $(call RTL_FILES,designs/cce_slice.json) flow/cce_slice/config.mk
+SLICE_FLOORPLAN_INPUTS = $(SLICE)/keys/synth.key constraints/cce_slice.sdc $(SCRIPTS)/slice_floorplan.tcl $(SCRIPTS)/slice_pins.tcl \
+    $(SCRIPTS)/slice_macros.tcl $(SCRIPTS)/slice_pdn.tcl $(SCRIPTS)/scan_replace.tcl
+SLICE_PLACE_INPUTS = $(SLICE)/keys/floorplan.key $(SCRIPTS)/scan_stitch.tcl
+SLICE_CTS_INPUTS = $(SLICE)/keys/place.key $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
+SLICE_ROUTE_INPUTS = $(SLICE)/keys/cts.key
+SLICE_FINAL_INPUTS = $(SLICE)/keys/route.key
+SLICE_ABSTRACT_INPUTS = $(SLICE)/keys/place.key $(SCRIPTS)/write_abstract.tcl
+
+# Top
+TOP = build/vyatka_cce
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/vyatka_cce/config.mk WORK_HOME=$(TOP)
+TOP_RESULTS = $(TOP)/results/asap7/vyatka_cce/base
+TOP_SYNTH_INPUTS = $(call RTL_FILES,design.json) flow/vyatka_cce/config.mk
+TOP_FLOORPLAN_INPUTS = $(TOP)/keys/synth.key $(SLICE)/keys/abstract.key constraints/vyatka_cce.sdc $(SCRIPTS)/top_floorplan.tcl \
+    $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_macros.tcl $(SCRIPTS)/top_pdn.tcl $(SCRIPTS)/top_bumps.tcl \
+    $(SCRIPTS)/scan_replace.tcl
+TOP_PLACE_INPUTS = $(TOP)/keys/floorplan.key $(SCRIPTS)/scan_stitch.tcl
+TOP_CTS_INPUTS = $(TOP)/keys/place.key $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
+TOP_ROUTE_INPUTS = $(TOP)/keys/cts.key
+TOP_FINAL_INPUTS = $(TOP)/keys/route.key
+
+.PHONY: all synth floorplan place cts route final signoff clean FORCE
+all: final
+
+synth: synth-slice synth-top
+floorplan: floorplan-slice floorplan-top
+place: place-slice place-top
+cts: cts-slice cts-top
+route: route-slice route-top
+final: final-slice final-top
+
+# Stage keys: the hash of every input file, rewritten only when it changes
+define update-key
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(DONT_USE)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key $@ changed"; fi
+endef
+
+$(SLICE)/keys/synth.key: FORCE
+	$(call update-key,$(SLICE_SYNTH_INPUTS))
+$(SLICE)/keys/floorplan.key: $(SLICE)/keys/synth.key FORCE
+	$(call update-key,$(SLICE_FLOORPLAN_INPUTS))
+$(SLICE)/keys/place.key: $(SLICE)/keys/floorplan.key FORCE
+	$(call update-key,$(SLICE_PLACE_INPUTS))
+$(SLICE)/keys/cts.key: $(SLICE)/keys/place.key FORCE
+	$(call update-key,$(SLICE_CTS_INPUTS))
+$(SLICE)/keys/route.key: $(SLICE)/keys/cts.key FORCE
+	$(call update-key,$(SLICE_ROUTE_INPUTS))
+$(SLICE)/keys/final.key: $(SLICE)/keys/route.key FORCE
+	$(call update-key,$(SLICE_FINAL_INPUTS))
+$(SLICE)/keys/abstract.key: $(SLICE)/keys/place.key FORCE
+	$(call update-key,$(SLICE_ABSTRACT_INPUTS))
+
+$(TOP)/keys/synth.key: FORCE
+	$(call update-key,$(TOP_SYNTH_INPUTS))
+$(TOP)/keys/floorplan.key: $(TOP)/keys/synth.key $(SLICE)/keys/abstract.key FORCE
+	$(call update-key,$(TOP_FLOORPLAN_INPUTS))
+$(TOP)/keys/place.key: $(TOP)/keys/floorplan.key FORCE
+	$(call update-key,$(TOP_PLACE_INPUTS))
+$(TOP)/keys/cts.key: $(TOP)/keys/place.key FORCE
+	$(call update-key,$(TOP_CTS_INPUTS))
+$(TOP)/keys/route.key: $(TOP)/keys/cts.key FORCE
+	$(call update-key,$(TOP_ROUTE_INPUTS))
+$(TOP)/keys/final.key: $(TOP)/keys/route.key FORCE
+	$(call update-key,$(TOP_FINAL_INPUTS))
+
+# Slice stages
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice timing-slice
+synth-slice: $(SLICE)/synth.v
+floorplan-slice: $(SLICE)/floorplan.odb
+place-slice: $(SLICE)/placed.odb
+cts-slice: $(SLICE)/cts.odb
+route-slice: $(SLICE)/routed.odb
+final-slice: $(SLICE)/final.gds
+abstract-slice: $(SLICE)/views/cce_slice.lef
+timing-slice: $(SLICE)/timing_place.txt
+
+$(SLICE)/synth.v: $(SLICE)/keys/synth.key
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(SLICE_RESULTS)/1_2_yosys.v $@
+	SYNTH_ODB=$(SLICE_RESULTS)/1_synth.odb CELL_COUNT_FILE=$(SLICE)/cell_count.txt $(OPENROAD) $(SCRIPTS)/count_cells.tcl
+	cat $(SLICE)/cell_count.txt
+
+# The constraints are taken afresh, so that a change to them redoes the
+# floorplan and what follows, not synthesis
+$(SLICE)/floorplan.odb: $(SLICE)/keys/floorplan.key | $(SLICE)/synth.v
+	cp constraints/cce_slice.sdc $(SLICE_RESULTS)/1_synth.sdc
+	$(SLICE_ORFS) do-floorplan
+	cp $(SLICE_RESULTS)/2_floorplan.odb $@
+
+$(SLICE)/placed.odb: $(SLICE)/keys/place.key | $(SLICE)/floorplan.odb
+	$(SLICE_ORFS) do-place
+	cp $(SLICE_RESULTS)/3_place.odb $@
+	cp $(SLICE_RESULTS)/scan_chains.txt $(SLICE)/scan_chains.txt
+
+$(SLICE)/cts.odb: $(SLICE)/keys/cts.key | $(SLICE)/placed.odb
+	$(SLICE_ORFS) do-cts
+	cp $(SLICE_RESULTS)/4_cts.odb $@
+
+$(SLICE)/routed.odb: $(SLICE)/keys/route.key | $(SLICE)/cts.odb
+	$(SLICE_ORFS) do-route
+	cp $(SLICE_RESULTS)/5_route.odb $@
+
+$(SLICE)/final.gds: $(SLICE)/keys/final.key | $(SLICE)/routed.odb
+	$(SLICE_ORFS) do-finish do-gds
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE)/final.odb
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+# Views of the slice for the top, from its placed database for now, one
+# corner a session
+$(SLICE)/views/cce_slice.lef: $(SLICE)/keys/abstract.key | $(SLICE)/placed.odb
+	mkdir -p $(SLICE)/views
+	for corner in slow fast; do \
+	    ABSTRACT_ODB=$(SLICE)/placed.odb ABSTRACT_DIR=$(SLICE)/views $(SLICE_ORFS) CORNERS=$$corner \
+	        RUN_SCRIPT=$(SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+# Placed timing by mode
+$(SLICE)/timing_place.txt: $(SLICE)/placed.odb
+	for mode in func shift bist; do \
+	    VIEW_ODB=$< SIGNOFF_MODE=$$mode MODE_REPORT=$(SLICE)/timing_place_$$mode.txt \
+	        $(SLICE_ORFS) RUN_SCRIPT=$(SCRIPTS)/mode_timing.tcl RUN_LOG_NAME_STEM=timing_place_$$mode run || exit 1; \
+	done
+	cat $(SLICE)/timing_place_func.txt $(SLICE)/timing_place_shift.txt $(SLICE)/timing_place_bist.txt > $@
+	cat $@
+
+# Top stages
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top timing-top
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+place-top: $(TOP)/placed.odb
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/routed.odb
+final-top: $(TOP)/final.gds
+timing-top: $(TOP)/timing_place.txt
+
+$(TOP)/synth.v: $(TOP)/keys/synth.key
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+	awk '/=== design hierarchy ===/ {found = 1} found && / vyatka_cce$$/ {print "cells (own, with the eight slices as one each) " $$1; exit}' \
+	    $(TOP)/reports/asap7/vyatka_cce/base/synth_stat.txt > $(TOP)/cell_count.txt
+	cat $(TOP)/cell_count.txt
+
+$(TOP)/floorplan.odb: $(TOP)/keys/floorplan.key | $(TOP)/synth.v $(SLICE)/views/cce_slice.lef
+	cp constraints/vyatka_cce.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+	cp $(TOP_RESULTS)/bumps.txt $(TOP)/bumps.txt
+
+$(TOP)/placed.odb: $(TOP)/keys/place.key | $(TOP)/floorplan.odb
+	$(TOP_ORFS) do-place
+	cp $(TOP_RESULTS)/3_place.odb $@
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP)/scan_chains.txt
+
+$(TOP)/cts.odb: $(TOP)/keys/cts.key | $(TOP)/placed.odb
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP)/routed.odb: $(TOP)/keys/route.key | $(TOP)/cts.odb
+	$(TOP_ORFS) do-route
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP)/final.gds: $(TOP)/keys/final.key | $(TOP)/routed.odb $(SLICE)/final.gds
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(TOP)/timing_place.txt: $(TOP)/placed.odb
+	for mode in func shift bist; do \
+	    VIEW_ODB=$< SIGNOFF_MODE=$$mode MODE_REPORT=$(TOP)/timing_place_$$mode.txt \
+	        $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/mode_timing.tcl RUN_LOG_NAME_STEM=timing_place_$$mode run || exit 1; \
+	done
+	cat $(TOP)/timing_place_func.txt $(TOP)/timing_place_shift.txt $(TOP)/timing_place_bist.txt > $@
+	cat $@
+
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP)/placed.odb
+	CHECK_LEVEL=vyatka_cce CHECK_ODB=$< CHECK_LEGAL=1 \
+	    $(TOP_ORFS) RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan run
+
+# CI: the slice through global placement, failing on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply, then the floorplan check
+.PHONY: ci-flow flow-checks-slice check-floorplan check-floorplan-bad
+ci-flow: flow-checks-slice check-floorplan
+
+flow-checks-slice: $(SLICE)/global_placed.odb
+	rm -f $(SLICE)/ci_checks.txt
+	for mode in func shift bist; do \
+	    VIEW_ODB=$< SIGNOFF_MODE=$$mode CHECK_REPORT=$(SLICE)/ci_checks.txt \
+	        $(SLICE_ORFS) RUN_SCRIPT=$(SCRIPTS)/flow_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode run \
+	        > $(SLICE)/ci_checks_$$mode.log 2>&1 || { tail -20 $(SLICE)/ci_checks_$$mode.log; exit 1; }; \
+	    if grep -E "STA-[0-9]+\] .*(not found|no valid objects|matches nothing)" $(SLICE)/ci_checks_$$mode.log; then \
+	        echo "constraint matches nothing in $$mode"; exit 1; fi; \
+	done
+	cat $(SLICE)/ci_checks.txt
+
+$(SLICE)/global_placed.odb: $(SLICE)/keys/place.key | $(SLICE)/floorplan.odb
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(SLICE_RESULTS)/3_3_place_gp.odb $@
+	cp $(SLICE_RESULTS)/scan_chains.txt $(SLICE)/scan_chains.txt
+
+# The project's floorplan and scan targets, and a bad floorplan that the
+# check must refuse
+check-floorplan: $(SLICE)/global_placed.odb
+	CHECK_LEVEL=cce_slice CHECK_ODB=$< CHECK_FLOORPLAN=$(SLICE)/floorplan.odb \
+	    $(SLICE_ORFS) RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan run
+
+check-floorplan-bad:
+	if CHECK_LEVEL=cce_slice CHECK_DEF=tests/cases/floorplan_bad.def \
+	    $(SLICE_ORFS) RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_bad run \
+	    > build/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
+	grep "FAIL" build/check_floorplan_bad.log
+
+# Sign-off of both levels from their GDS
+signoff: final-slice final-top
+	$(SIGNOFF) run signoff/cce_slice.toml
+	$(SIGNOFF) run signoff/vyatka_cce.toml
+
+# Landing checks, about 20 minutes
+.PHONY: ci model-test bench early
+ci: model-test bench ci-flow check-floorplan-bad early
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+bench:
+	$(SIGNOFF) run signoff/cce_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/vyatka_cce.toml --only lock,design,bench
+
+early: $(SLICE)/global_placed.odb $(TOP)/synth.v
+	$(SIGNOFF) run signoff/cce_slice.toml --early $(SLICE)/global_placed.odb
+	$(SIGNOFF) run signoff/vyatka_cce.toml --early $(TOP)/synth.v
+
+clean:
+	rm -rf build/cce_slice build/vyatka_cce build/signoff
+
+FORCE:

@@ -1,0 +1,161 @@
+# vyatka_cce constraints for the modes func, shift and bist (ps, fF)
+
+# The sign-off run names the mode. The flow reads this file without one and
+# gets func with scan_en left free, so that shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set top_mode $::env(SIGNOFF_MODE)
+} else {
+    set top_mode flow
+}
+if {$top_mode ni {func shift bist flow}} {
+    error "vyatka_cce.sdc: unknown mode $top_mode"
+}
+
+# Clocks, all three asynchronous to each other
+if {$top_mode eq "shift"} {
+    set core_period 10000
+    set fabric_period 10000
+    set core_setup_uncertainty 300
+    set fabric_setup_uncertainty 300
+} else {
+    set core_period 1000
+    set fabric_period 2500
+    set core_setup_uncertainty 30
+    set fabric_setup_uncertainty 75
+}
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup $fabric_setup_uncertainty [get_clocks hclk]
+set_clock_uncertainty -hold 75 [get_clocks hclk]
+
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 600 [get_clocks tck]
+set_clock_uncertainty -hold 600 [get_clocks tck]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Test mode and BIST select are registers of the TAP and of the BIST
+# controller, held by case analysis on the leaf output pin with that pin's
+# polarity (QN on these flops)
+proc hold_register {value pattern} {
+    set pins [get_pins -of_objects [get_cells $pattern] -filter "direction == output"]
+    if {[llength $pins] != 1} {
+        error "vyatka_cce.sdc: $pattern matches [llength $pins] register outputs"
+    }
+    if {[get_property $pins lib_pin_name] eq "QN"} {
+        set value [expr {!$value}]
+    }
+    set_case_analysis $value $pins ;# the mode's value, from the call below
+}
+
+# Mode, each held by case analysis
+switch $top_mode {
+    func {
+        # Functional capture. BIST select stays live, so both sides of the
+        # macro muxes and the switch itself are timed.
+        hold_register 0 {u_tap/test_mode*} ;# scan off, scan_out held low
+        set_case_analysis 0 [get_ports scan_en] ;# scan off
+    }
+    shift {
+        hold_register 1 {u_tap/test_mode*} ;# scan shift from the tester
+        set_case_analysis 1 [get_ports scan_en] ;# scan shift from the tester
+    }
+    bist {
+        hold_register 0 {u_tap/test_mode*} ;# scan off, scan_out held low
+        set_case_analysis 0 [get_ports scan_en] ;# scan off
+        hold_register 1 {u_mbist/bist_mode*} ;# at-speed BIST, macro muxes on the BIST side
+    }
+    flow {
+        # Implementation only: scan_en stays free so that the scan paths get
+        # hold repair.
+        hold_register 0 {u_tap/test_mode*} ;# scan_out held low as in func
+    }
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set fabric_clock [at_mean_arrival hclk]
+
+# Outside delay of a port, or 40% of its clock's period in shift
+proc top_outside {ps period} {
+    if {$::top_mode eq "shift"} {
+        return [expr {0.4 * $period}]
+    }
+    return $ps
+}
+
+# Render backend, north edge
+set rb_inputs [get_ports {rb_valid[*] rb_data[*]}]
+set_input_delay {*}$core_clock -max [top_outside 450 $core_period] $rb_inputs
+set_input_delay {*}$core_clock -min 0 $rb_inputs
+set_output_delay {*}$core_clock -max [top_outside 400 $core_period] [get_ports {rb_ready[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {rb_ready[*]}]
+
+# Compressed stream toward L2, south edge
+set cs_outputs [get_ports {cs_valid[*] cs_last[*] cs_restart[*] cs_data[*]}]
+set_output_delay {*}$core_clock -max [top_outside 400 $core_period] $cs_outputs
+set_output_delay {*}$core_clock -min 0 $cs_outputs
+set_input_delay {*}$core_clock -max [top_outside 400 $core_period] [get_ports {cs_ready[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {cs_ready[*]}]
+
+# Metadata toward a distant L2 slice, south edge
+set_output_delay {*}$core_clock -max [top_outside 500 $core_period] [get_ports {meta_valid meta_data[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {meta_valid meta_data[*]}]
+set_input_delay {*}$core_clock -max [top_outside 500 $core_period] [get_ports meta_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports meta_ready]
+
+# AHB-Lite on the fabric clock, west edge
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay {*}$fabric_clock -max [top_outside 1100 $fabric_period] $ahb_inputs
+set_input_delay {*}$fabric_clock -min 0 $ahb_inputs
+set_output_delay {*}$fabric_clock -max [top_outside 1100 $fabric_period] $ahb_outputs
+set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
+
+# JTAG, west edge, timed from the TCK pin that the tester sees
+set_input_delay -clock tck -max 8000 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 8000 [get_ports tdo]
+set_output_delay -clock tck -min 0 [get_ports tdo]
+
+# Scan, south edge below each slice and the west region. Outside shift,
+# scan_out is held low by test_mode.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -max [top_outside 450 $core_period] $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max [top_outside 400 $core_period] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# Crossings between the three clocks
+foreach launch {clk hclk tck} {
+    foreach capture {clk hclk tck} {
+        if {$launch eq $capture} {
+            continue
+        }
+        # Every path between two clocks passes a synchronizer or a handshake
+        # whose data is held stable: a bound of one core period, no hold.
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture] ;# crossing, as above
+    }
+}
+
+# Resets
+set async_resets [get_ports {rst_n hresetn trst_n}]
+# Asserted asynchronously and released through a synchronizer, or for
+# trst_n directly with TMS high: a bound of one core period, no removal.
+set_max_delay 1000 -ignore_clock_latency -from $async_resets
+set_false_path -hold -from $async_resets ;# asynchronous reset, as above

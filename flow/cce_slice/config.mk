@@ -1,0 +1,63 @@
+# cce_slice, hardened once and placed eight times in the strip
+
+export DESIGN_NAME = cce_slice
+export DESIGN_NICKNAME = cce_slice
+export PLATFORM = asap7
+
+# Sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+# The RTL list is the one that sign-off reads
+export VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cce_slice.json'))['files']))")
+export SDC_FILE = constraints/cce_slice.sdc
+export CCE_SDC_FILE = constraints/cce_slice.sdc
+
+# SRAM macros
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram7_64x256.lef \
+                         $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: synthesis at the slow one, repair at both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan, outline derived in slice_floorplan.tcl
+export DIE_AREA = 0 0 159.408 136
+export CORE_AREA = 1.08 1.08 158.328 134.92
+export FOOTPRINT_TCL = flow/scripts/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/slice_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/scripts/slice_pdn.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_ORDER = columns
+export SCAN_OUT_GATE = port test_mode
+export SCAN_NO_END = *sync*/stage1*
+
+# Clock tree and repair
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

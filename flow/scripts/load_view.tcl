@@ -1,0 +1,11 @@
+# A database with the flow's libraries, the level's constraints and
+# placement parasitics, for the scripts that run outside the stages
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_ODB)
+read_sdc $::env(CCE_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement

@@ -1,0 +1,256 @@
+# Scan chains stitched by placement, with lockup latches
+
+# SCAN_CHAINS chains from scan_in[SCAN_FIRST_PORT + c] to scan_out[...].
+# SCAN_ORDER columns: the slice, one column of flops per chain, up its west
+# half and down its east half, so each chain starts and ends at the south
+# edge below its column. SCAN_ORDER loop: the top, one path through the west
+# region and out along the south band and back, dealt to the chains in turn,
+# so every chain starts and ends beside its pins in the west.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+set order $::env(SCAN_ORDER)
+set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
+set no_end [expr {[info exists ::env(SCAN_NO_END)] ? $::env(SCAN_NO_END) : {}}]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+# Scan flops and their places
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFHx* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lappend flops [list $inst $x $y]
+    }
+}
+if {[llength $flops] < $chain_count} {
+    utl::error FLW 20 "scan_stitch.tcl: only [llength $flops] scan flops for $chain_count chains"
+}
+
+# Column order: equal shares by x, each a U from the south edge
+proc column_chains {flops count} {
+    set sorted [lsort -real -index 1 $flops]
+    set total [llength $sorted]
+    set chains {}
+    for {set column 0} {$column < $count} {incr column} {
+        set first [expr {$column * $total / $count}]
+        set last [expr {($column + 1) * $total / $count - 1}]
+        set members [lrange $sorted $first $last]
+        set half [expr {[llength $members] / 2}]
+        set up [lsort -real -index 2 [lrange $members 0 [expr {$half - 1}]]]
+        set down [lsort -real -decreasing -index 2 [lrange $members $half end]]
+        lappend chains [concat $up $down]
+    }
+    return $chains
+}
+
+# Loop order: the west region in rows of 5 um, alternating direction, then
+# east along the north half of the south band and back along its south half
+proc loop_chains {flops count west_edge band_top} {
+    set region {}
+    set band_north {}
+    set band_south {}
+    set band_middle [expr {$band_top / 2.0}]
+    foreach flop $flops {
+        lassign $flop inst x y
+        if {$x < $west_edge} {
+            lappend region [list $inst $x $y [expr {int($y / 5.0)}]]
+        } elseif {$y >= $band_middle} {
+            lappend band_north $flop
+        } else {
+            lappend band_south $flop
+        }
+    }
+    set path {}
+    set rows [lsort -integer -decreasing -unique [lmap flop $region {lindex $flop 3}]]
+    set direction -increasing
+    foreach row $rows {
+        set members [lsearch -all -inline -index 3 $region $row]
+        lappend path {*}[lsort -real $direction -index 1 $members]
+        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+    }
+    lappend path {*}[lsort -real -index 1 $band_north]
+    lappend path {*}[lsort -real -decreasing -index 1 $band_south]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set members {}
+        for {set index $chain} {$index < [llength $path]} {incr index $count} {
+            lappend members [lrange [lindex $path $index] 0 2]
+        }
+        lappend chains $members
+    }
+    return $chains
+}
+
+if {$order eq "columns"} {
+    set chains [column_chains $flops $chain_count]
+} else {
+    set chains [loop_chains $flops $chain_count $::env(SCAN_WEST_EDGE) $::env(SCAN_BAND_TOP)]
+}
+
+# Clock branch of a flop: the clock root behind its gates and buffers and,
+# at the top, the slice span (or the west region) that it sits in. Gated
+# branches of one root are balanced by the tree and need no lockup.
+proc clock_root {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return [$net getName]
+}
+
+proc clock_branch {inst x} {
+    set branch [clock_root [[$inst findITerm CLK] getNet]]
+    if {[info exists ::env(SCAN_REGION_PITCH)]} {
+        set region [expr {int(floor(($x - $::env(SCAN_WEST_EDGE)) / $::env(SCAN_REGION_PITCH)))}]
+        append branch "@[expr {max($region, -1)}]"
+    }
+    return $branch
+}
+
+proc net_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set block [ord::get_db_block]
+        set net [odb::dbNet_create $block "scan_net_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Lockup latch after a flop, clocked like it and placed on top of it for
+# detailed placement to settle
+proc add_lockup {flop name master} {
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block $master $name]
+    [$latch findITerm D] connect [net_of [$flop findITerm QN]]
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    set location [$flop getLocation]
+    $latch setLocation [lindex $location 0] [lindex $location 1]
+    $latch setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_q"]
+    [$latch findITerm Q] connect $output
+    return $output
+}
+
+# A port net freed of whatever the RTL tied to it
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 21 "scan_stitch.tcl: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc free_output {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            $iterm disconnect
+            if {[string match TIE* [[$inst getMaster] getName]]} {
+                set used 0
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] ne "NULL" && [$other isOutputSignal]} {
+                        set used 1
+                    }
+                }
+                if {!$used} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+        }
+    }
+}
+
+# scan_out is held low outside test mode. SCAN_OUT_GATE names the test_mode
+# net: "port test_mode" at the slice, "pin cce_slice test_mode" at the top,
+# where it is the net that the TAP drives into the slices.
+lassign $::env(SCAN_OUT_GATE) gate_kind gate_name gate_pin
+if {$gate_kind eq "port"} {
+    set test_mode [[$block findBTerm $gate_name] getNet]
+} else {
+    set test_mode NULL
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $gate_name} {
+            set test_mode [[$inst findITerm $gate_pin] getNet]
+            break
+        }
+    }
+}
+if {$test_mode eq "NULL"} {
+    utl::error FLW 23 "scan_stitch.tcl: no test_mode net from $::env(SCAN_OUT_GATE)"
+}
+
+# Stitch
+set lockups 0
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set port [expr {$first_port + $chain}]
+
+    # A chain never ends on a synchronizer's first stage
+    set last [lindex $members end 0]
+    foreach pattern $no_end {
+        if {[string match $pattern [$last getName]]} {
+            set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
+            break
+        }
+    }
+
+    set previous ""
+    set previous_branch ""
+    set source [port_net "scan_in\[$port\]"]
+    set position 0
+    foreach member $members {
+        lassign $member flop x y
+        set branch [clock_branch $flop $x]
+        if {$previous ne "" && $branch ne $previous_branch} {
+            set source [add_lockup $previous "scan_lockup_${port}_$position" $lockup_master]
+            puts $report "$port lockup scan_lockup_${port}_$position"
+            incr lockups
+        } elseif {$previous ne ""} {
+            set source [net_of [$previous findITerm QN]]
+        }
+        [$flop findITerm SI] connect $source
+        puts $report "$port flop [$flop getName]"
+        set previous $flop
+        set previous_branch $branch
+        incr position
+    }
+
+    # Every chain leaves through a lockup latch and the test_mode gate
+    set tail [add_lockup $previous "scan_lockup_${port}_out" $lockup_master]
+    puts $report "$port lockup scan_lockup_${port}_out"
+    incr lockups
+    set output [port_net "scan_out\[$port\]"]
+    free_output $output
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$port"]
+    [$gate findITerm A] connect $tail
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $output
+    set location [$previous getLocation]
+    $gate setLocation [lindex $location 0] [lindex $location 1]
+    $gate setPlacementStatus PLACED
+}
+close $report
+
+set lengths [lmap members $chains {llength $members}]
+utl::info FLW 22 "scan_stitch.tcl: [llength $flops] flops in $chain_count chains of [join $lengths { }], $lockups lockup latches"
+
+# Supplies of the new cells and of the placer's buffers
+global_connect

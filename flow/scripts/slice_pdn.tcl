@@ -1,0 +1,24 @@
+# cce_slice power grid
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5 and M6. The M6 straps are the slice's
+# supply pins, where the top's M7 straps land.
+define_pdn_grid -name slice -voltage_domains CORE -pins M6
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# SRAM macros: their M4 supply pins take vias from the M5 straps that pass
+# over them
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_128x64} \
+    -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macros -layers {M4 M5}

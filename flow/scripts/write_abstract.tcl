@@ -1,0 +1,19 @@
+# Abstract of the slice for the top: LEF and one corner's Liberty
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ABSTRACT_ODB)
+
+# The view is written without the driving cell, which write_timing_model
+# would count into every arc
+set ::env(CCE_ABSTRACT) 1
+read_sdc $::env(CCE_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+write_timing_model -scene $corner $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef

@@ -1,0 +1,32 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN cce_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 104000 136000 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 1900 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 1350 N DO 1900 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 1080 1620 FS DO 1900 BY 1 STEP 54 0 ;
+COMPONENTS 4 ;
+    - u_history/u_ram_lo/u_macro fakeram7_64x256 + FIXED ( 1080 1080 ) W ;
+    - u_history/u_ram_hi/u_macro fakeram7_64x256 + FIXED ( 1080 88080 ) N ;
+    - u_staging/u_ram_lo/u_macro fakeregfile_128x64 + FIXED ( 40000 101088 ) FN ;
+    - u_staging/u_ram_hi/u_macro fakeregfile_128x64 + PLACED ( 60000 101088 ) N ;
+END COMPONENTS
+PINS 4 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK
+      + PORT + LAYER M5 ( -12 0 ) ( 12 384 ) + FIXED ( 20012 135616 ) N ;
+    - rb_data[0] + NET rb_data[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 0 ) ( 12 384 ) + FIXED ( 60012 0 ) N ;
+    - rb_data[1] + NET rb_data[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M7 ( -16 0 ) ( 16 384 ) + FIXED ( 50012 135616 ) N ;
+    - cs_data[0] + NET cs_data[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 0 ) ( 12 384 ) + FIXED ( 70012 0 ) N ;
+END PINS
+NETS 4 ;
+    - clk ( PIN clk ) + USE CLOCK ;
+    - rb_data[0] ( PIN rb_data[0] ) + USE SIGNAL ;
+    - rb_data[1] ( PIN rb_data[1] ) + USE SIGNAL ;
+    - cs_data[0] ( PIN cs_data[0] ) + USE SIGNAL ;
+END NETS
+END DESIGN
