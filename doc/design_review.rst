@@ -10,8 +10,8 @@ after those fixes were in. Each fix is now part of the specification, the
 interface specification or both.
 
 Each row names the testbench run or the sign-off run that must show that the
-fix holds. The last column says whether that run exists yet. Results are added
-when the runs are made, and none is claimed here.
+fix holds, and its state at the commit named in the README. The testbench
+runs were made by ``signoff run --only lock,design,bench`` at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ when the runs are made, and none is claimed here.
      - severity
      - fix, or reason for none
      - covered by
-     - run exists
+     - state
    * - 1
      - With a 16-beat output queue, every tile raw and ``cs_ready`` high, tile
        k+4 reserves while 12 beats are in flight and 2 are still draining, and
@@ -34,7 +34,7 @@ when the runs are made, and none is claimed here.
        the reservation loop. Any added pipeline stage re-derives both.
      - ``test=workload``, with ``input_gb_per_s`` at least 128 and
        ``latency_cycles`` at most 20, at the length of finding 15
-     - no, the testbench is not yet written
+     - passes
    * - 2
      - After a core reset the index register and the history macros keep their
        old contents. A first tile equal to one sent before the reset is coded
@@ -44,7 +44,7 @@ when the runs are made, and none is claimed here.
        pointer cleared by the reset, a restart sent first.
      - ``test=reset_core``: reset in mid-traffic, then the last tile again,
        checked by the testbench's decoder
-     - no, the testbench is not yet written
+     - passes
    * - 3
      - Ties go to the lower index. Tiles of text share one key, so a repeated
        glyph is coded against an older glyph and costs 27 bytes where 3 would
@@ -53,7 +53,7 @@ when the runs are made, and none is claimed here.
      - Ties go to the most recently written entry.
      - ``test=history``: repeated tiles with equal keys, sizes compared with
        the model
-     - no, the testbench is not yet written
+     - passes
    * - 4
      - ``HISTORY_ENTRIES`` is set after the first synthesis and published
        nowhere. A decoder built for 16 entries, reading a stream from an
@@ -62,7 +62,7 @@ when the runs are made, and none is claimed here.
      - The entry count is readable in the ``ID`` register and stated in the
        interface specification.
      - ``test=ahb``: the ``ID`` register read and compared with the model
-     - no, the testbench is not yet written
+     - passes
    * - 5
      - BIST started while tiles are buffered overwrites the staging buffer,
        whose pointers still show 80 beats, and leaves key-table entries valid
@@ -73,7 +73,7 @@ when the runs are made, and none is claimed here.
        restart is sent after BIST.
      - ``test=bist_refused``: BIST requested while ``cs_ready`` is low, refused,
        no tile lost. ``test=bist_tap``: traffic after BIST decodes correctly.
-     - no, the testbench is not yet written
+     - passes
    * - 6
      - A core reset reaches the coalescer before the slices. Beats of a tile
        leave without their size code, and every later tile of that slice is
@@ -83,7 +83,7 @@ when the runs are made, and none is claimed here.
        coalescer, a restart first after the reset.
      - ``test=reset_core``: reset in each cycle of a tile's output with
        ``cs_ready`` toggling, re-framed by the testbench's decoder
-     - no, the testbench is not yet written
+     - passes
    * - 7
      - A TAP reset released through a two-flop synchronizer ignores TMS on the
        first two TCK edges, so an instruction load that starts at once loads
@@ -93,7 +93,7 @@ when the runs are made, and none is claimed here.
        directly.
      - ``test=reset_tap``: instruction load from the first TCK edge after
        ``trst_n`` rises
-     - no, the testbench is not yet written
+     - passes
    * - 8
      - BIST select held by case analysis in both ``func`` and ``bist`` leaves
        about 800 macro-mux inputs per slice, and the switch itself, untimed.
@@ -102,7 +102,7 @@ when the runs are made, and none is claimed here.
        switch.
      - the ``func`` timing reports of sign-off at both levels, which include
        the macro-mux paths
-     - no, sign-off has not been run at either level
+     - not run yet: the levels are placed, not routed
    * - 9
      - ``scan_out`` held to 400 ps at 1 GHz is launched by the lockup latch on
        the falling edge and misses by 35 to 50 ps.
@@ -110,7 +110,7 @@ when the runs are made, and none is claimed here.
      - ``scan_out`` is held low by ``test_mode`` outside test mode, so the scan
        ports carry paths in ``shift`` alone.
      - sign-off ``sdc`` and ``slack`` in ``func``, with ``scan_out`` constant
-     - no, sign-off has not been run at either level
+     - not run yet: the levels are placed, not routed
    * - 10
      - With a top share of 1.8%, the staging macros of neighbouring slices
        under one bump cell give 1.8% to 3.7% of drop before any logic is
@@ -129,7 +129,7 @@ when the runs are made, and none is claimed here.
        own configuration, because a partition's budgets follow the top and are
        not locked.
      - the project's flat timing across the levels, in every mode and corner
-     - no, the flat timing is not yet written
+     - not run yet: the flat timing is not written
    * - 12
      - The size check allows 1.5 times the ``cells`` figure, and ``cells`` is
        twice the plan, so a design at three times the planned count passes.
@@ -138,7 +138,7 @@ when the runs are made, and none is claimed here.
        count by half. The count against 27,000 and 14,000 is the project's own
        figure, and ``HISTORY_ENTRIES`` is set from it.
      - the project's cell count at each synthesis
-     - no, synthesis has not been run
+     - counted at each synthesis (runs/slice-size.rst)
    * - 13
      - BIST could start after a slice had accepted part of a tile. The drained
        reports and the start both cross the pipelined south band, so a drained
@@ -149,7 +149,7 @@ when the runs are made, and none is claimed here.
        low), waits a full round trip of the south band, then samples the
        drained reports, and refuses the run if any slice is not drained.
      - ``test=bist_refused``
-     - no, the testbench is not yet written
+     - passes
    * - 14
      - A core reset alone left compressed beats and size codes unpaired, with
        no way to realign them. Codes waiting in the coalescer are lost while
@@ -161,7 +161,7 @@ when the runs are made, and none is claimed here.
        The restart code carries the same number, and the interface
        specification gives receivers a pairing rule.
      - ``test=reset_core``
-     - no, the testbench is not yet written
+     - passes
    * - 15
      - A throughput run of 400 tiles cannot see a queue that is one tile too
        shallow. With a 21-cycle reservation loop the strip makes 121.9 GB/s,
@@ -171,7 +171,7 @@ when the runs are made, and none is claimed here.
      - At least 2,000 tiles per slice at full rate, and the run fails if any
        ``rb_ready`` falls after the first accepted beat.
      - ``test=workload``
-     - no, the testbench is not yet written
+     - passes
    * - 16
      - An AHB-Lite transfer in the first ``hclk`` cycle after ``hresetn``
        rises was accepted and lost. The two-flop synchronizer holds the
@@ -182,7 +182,7 @@ when the runs are made, and none is claimed here.
        transfer with ``hreadyout`` low until the register block has left
        reset.
      - ``test=reset_fabric``
-     - no, the testbench is not yet written
+     - passes
 
 The stock behavioural model of ``fakeregfile_128x64`` in the platform is
 single-port and writes ``new | old``. The staging and BIST simulations therefore
@@ -192,3 +192,17 @@ note and not a fault of the plan.
 The testbench has twelve runs. Four of them (``test=backpressure``,
 ``test=reset_min``, ``test=tap`` and ``test=bist_regs``) cover no single finding
 and are not listed above.
+
+Three weaknesses were found while the design was built, and are kept here
+because they follow from the plan:
+
+- The match uses the key alone, so an older entry that holds the tile exactly
+  loses to a newer entry with the same endpoints. The reference model's test
+  ``test_tie_hides_older_exact_match`` shows a tile that then goes raw at 64
+  bytes. The rule was kept, because it is part of the stream format.
+- In the first strip floorplan a slice's east staging macro and the next
+  slice's upper history macro stand about 26 um apart, so one bump cell can
+  feed both. The IR drop of the top has not been analysed yet.
+- With all slices closing their metadata beats together, the last slice in
+  the round-robin lost packing time, and its latency reached 21 cycles. The
+  coalescer now gives every slice a send buffer (runs/bench-latency.rst).

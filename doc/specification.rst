@@ -45,7 +45,9 @@ slice is instantiated without a parameter override. After the first synthesis
 it is set to the value whose cell count comes nearest 27,000. If no value in
 the range reaches the plan, the count is reported against the plan and nothing
 is added or removed to reach it. The entry count changes the slice's area but
-not its throughput.
+not its throughput. No value reaches the plan: the flow's first synthesis gave
+53,286 cells at 12 entries and 48,521 at 8, so ``HISTORY_ENTRIES`` is 8
+(runs/slice-size.rst).
 
 Slice
 -----

@@ -66,6 +66,13 @@ name = ["sc_valid", "sc_code*", "bist_drained", "bist_fail*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.40]
 
+# Scan pins in func and bist, as at the top (scan_out is held low there)
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
