@@ -256,8 +256,8 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 bench:
-	$(SIGNOFF) run signoff/cce_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/vyatka_cce.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cce_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_cce_slice
+	$(SIGNOFF) run signoff/vyatka_cce.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_vyatka_cce
 
 early: $(SLICE)/global_placed.odb $(TOP)/synth.v
 	$(SIGNOFF) run signoff/cce_slice.toml --early $(SLICE)/global_placed.odb

@@ -38,7 +38,13 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 # bist_mode a cycle later. Its case value goes on the register's leaf output
 # pin, with that pin's polarity (QN on a scan flop).
 proc hold_register {value pattern} {
-    set pins [get_pins -of_objects [get_cells $pattern] -filter "direction == output"]
+    set registers {}
+    foreach cell [all_registers -cells] {
+        if {[string match $pattern [get_full_name $cell]]} {
+            lappend registers $cell
+        }
+    }
+    set pins [get_pins -of_objects $registers -filter "direction == output"]
     if {[llength $pins] != 1} {
         error "cce_slice.sdc: $pattern matches [llength $pins] register outputs"
     }

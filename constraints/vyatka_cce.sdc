@@ -47,7 +47,13 @@ set_timing_derate -late 1.05
 # controller, held by case analysis on the leaf output pin with that pin's
 # polarity (QN on these flops)
 proc hold_register {value pattern} {
-    set pins [get_pins -of_objects [get_cells $pattern] -filter "direction == output"]
+    set registers {}
+    foreach cell [all_registers -cells] {
+        if {[string match $pattern [get_full_name $cell]]} {
+            lappend registers $cell
+        }
+    }
+    set pins [get_pins -of_objects $registers -filter "direction == output"]
     if {[llength $pins] != 1} {
         error "vyatka_cce.sdc: $pattern matches [llength $pins] register outputs"
     }
