@@ -1,4 +1,4 @@
-# Layout picture of a DEF for runs/: klayout -b -r scripts/layout_picture.py -rd def=X.def -rd png=X.png -rd width=500
+# Layout picture of a DEF for runs/: klayout -b -r scripts/layout_picture.py -rd def_file=X.def -rd png=X.png -rd width_px=500 -rd extra_lef=A.lef,B.lef
 import glob
 import os
 
