@@ -35,7 +35,7 @@ model = ["tb/models/cce_sram_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 name = "cce_slice"
 lef = "build/cce_slice/views/cce_slice.lef"
 gds = "build/cce_slice/final.gds"
-lib = { slow = "build/cce_slice/views/cce_slice_slow.lib", fast = "build/cce_slice/views/cce_slice_fast.lib" }
+lib = { slow = "build/cce_slice/views/cce_slice_slow.lib", fast = "build/cce_slice/views/cce_slice_fast.lib", typical = "build/cce_slice/views/cce_slice_typical.lib" }
 report = "build/signoff/cce_slice/report.json"
 
 # Scan is stitched by placement after synthesis

@@ -7,7 +7,9 @@ export PLATFORM = asap7
 # Sources and constraints
 export SYNTH_HDL_FRONTEND = slang
 # The RTL list is the one that sign-off reads
-export VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cce_slice.json'))['files']))")
+ifndef VERILOG_FILES
+export VERILOG_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cce_slice.json'))['files']))")
+endif
 export SDC_FILE = constraints/cce_slice.sdc
 export CCE_SDC_FILE = constraints/cce_slice.sdc
 
@@ -24,6 +26,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical view of the slice for the top's sign-off
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export ASAP7_USE_VT = LVT RVT SLVT

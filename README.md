@@ -21,11 +21,13 @@ its use in a chip in `doc/integration.rst`.
 The design is **not signed off**. RTL, testbench, reference model, constraints
 and the flow through placement exist at both levels; clock trees, routing,
 GDS and the full sign-off runs are the next work. Figures below come from
-commit `FIGURES_COMMIT` and name the run (see `runs/runs.rst`).
+runs on the RTL of commit `b5a3ea0`, which the later commits leave unchanged,
+and each names its run (see `runs/runs.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, placed slice | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | WNS +112.3 ps, TNS 0 (func and bist) | S3 |
+| core clock, slow corner, placed strip | WNS no worse than -50 ps at placement | WNS -78.8 ps, TNS -171.1 ps in func; -179.8 ps in bist; not met | T1 |
 | strip throughput | at least 128 GB/s | 128.02 GB/s | bench test=workload |
 | first-beat latency | at most 20 cycles | 16 cycles | bench test=workload |
 | slice size, `HISTORY_ENTRIES` 8 to 16 | about 27,000 instances | 48,521 cells at 8 entries (1.8 times) | S2 |
@@ -41,6 +43,8 @@ commit `FIGURES_COMMIT` and name the run (see `runs/runs.rst`).
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
+- The placed strip misses 1 GHz by 78.8 ps in func (and by 179.8 ps in bist)
+  on the south-band pipelines to the far slices (`runs/top-place.rst`).
 - Clock trees, routing, GDS, extraction and the full `signoff run` at both
   levels have not been run.
 - The project's own scripts for flat timing across the levels, the scan shift
