@@ -29,8 +29,8 @@ module cce_meta_coalescer (
   logic [SLICES-1:0] closed;
   logic [SLICES-1:0] held;
   logic [SLICES-1:0] grant;
-  logic [3:0] count [SLICES];
-  logic [3:0] held_count [SLICES];
+  logic [4*SLICES-1:0] count;
+  logic [4*SLICES-1:0] held_count;
   logic [8*CODES*SLICES-1:0] codes;
   logic [8*CODES*SLICES-1:0] held_codes;
 
@@ -123,7 +123,7 @@ module cce_meta_coalescer (
 
       cce_clock_gate u_gate (
         .clk(clk),
-        .enable(pop && (count[s] == 4'(j))),
+        .enable(pop && (count[4*s +: 4] == 4'(j))),
         .test_enable(scan_en),
         .gated_clk(code_clock)
       );
@@ -162,24 +162,24 @@ module cce_meta_coalescer (
     );
 
     always_ff @(posedge held_clock) begin
-      held_count[s] <= count[s];
+      held_count[4*s +: 4] <= count[4*s +: 4];
       held_codes[8*CODES*s +: 8*CODES] <= codes[8*CODES*s +: 8*CODES];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count[s] <= 4'h0;
+        count[4*s +: 4] <= 4'h0;
         closed[s] <= 1'b0;
       end else if (move) begin
-        count[s] <= 4'h0;
+        count[4*s +: 4] <= 4'h0;
         closed[s] <= 1'b0;
       end else begin
         if (pop) begin
-          count[s] <= count[s] + 1'b1;
+          count[4*s +: 4] <= count[4*s +: 4] + 1'b1;
         end
-        if (pop && (count[s] == 4'(CODES - 1))) begin
+        if (pop && (count[4*s +: 4] == 4'(CODES - 1))) begin
           closed[s] <= 1'b1;
-        end else if ((count[s] != 4'h0) && (flush || idle_expired)) begin
+        end else if ((count[4*s +: 4] != 4'h0) && (flush || idle_expired)) begin
           closed[s] <= 1'b1;
         end
       end
@@ -225,7 +225,7 @@ module cce_meta_coalescer (
     chosen_slice = 3'h0;
     chosen_codes = '0;
     for (int s = 0; s < SLICES; s++) begin
-      chosen_count = chosen_count | (held_count[s] & {4{pick[s]}});
+      chosen_count = chosen_count | (held_count[4*s +: 4] & {4{pick[s]}});
       chosen_slice = chosen_slice | (3'(s) & {3{pick[s]}});
       chosen_codes = chosen_codes | (held_codes[8*CODES*s +: 8*CODES] & {(8*CODES){pick[s]}});
     end

@@ -1,7 +1,8 @@
 Strip placement at 1 GHz
 ========================
 
-The top was placed with the eight slices from the abstract of the placed
+The top, synthesized from the RTL before the coalescer's send buffers, was
+placed with the eight slices from the abstract of the placed
 8-entry slice (LEF and one Liberty view a corner), scan swapped in and the
 four top chains stitched with lockup latches (``make place-top timing-top``,
 four threads). Clocks are ideal, and slack inside the slices is not part of

@@ -21,8 +21,11 @@ its use in a chip in `doc/integration.rst`.
 The design is **not signed off**. RTL, testbench, reference model, constraints
 and the flow through placement exist at both levels; clock trees, routing,
 GDS and the full sign-off runs are the next work. Figures below come from
-runs on the RTL of commit `b5a3ea0`, which the later commits leave unchanged,
-and each names its run (see `runs/runs.rst`).
+runs on the RTL of commit `b5a3ea0`, and each names its run (see
+`runs/runs.rst`). Two exceptions: run T1 placed a top synthesized before the
+coalescer's send buffers of that commit, and the landed commit repacks two
+arrays of the coalescer so that synthesis maps them to flops, with the bench
+run again on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
