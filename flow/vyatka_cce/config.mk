@@ -7,7 +7,9 @@ export PLATFORM = asap7
 # Sources and constraints. The slice is a hardened block here, placed from
 # its abstract.
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ifndef VERILOG_FILES
+export VERILOG_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+endif
 export SYNTH_BLACKBOXES = cce_slice
 export SDC_FILE = constraints/vyatka_cce.sdc
 export CCE_SDC_FILE = constraints/vyatka_cce.sdc
