@@ -30,7 +30,7 @@ match is about 10,100 cells, the output packer 9,800 (the 20-beat queue alone
 is 2,451 flops), the predictive encoder 11,300 and the delta encoder 4,500.
 The plan's estimate left out the two encoders' 512-bit stage registers and the
 output queue. The top's own logic is 8,117 cells in the flow against 14,000
-planned.
+planned, and 10,088 once the coalescer has its send buffers.
 
 Open: the SLVT share of the slice is 28.8% after synthesis, over the 28% that
 the strip may use. The flow still lists SLVT among the synthesis flavours.

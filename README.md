@@ -34,7 +34,7 @@ run again on it.
 | strip throughput | at least 128 GB/s | 128.02 GB/s | bench test=workload |
 | first-beat latency | at most 20 cycles | 16 cycles | bench test=workload |
 | slice size, `HISTORY_ENTRIES` 8 to 16 | about 27,000 instances | 48,521 cells at 8 entries (1.8 times) | S2 |
-| top's own logic | about 14,000 instances | 8,117 cells | S2 |
+| top's own logic | about 14,000 instances | 10,088 cells with the coalescer's send buffers | top synthesis of `d3d4241` |
 | SLVT share | at most 28% of the strip | 28.8% of the slice after synthesis, not met | S2 |
 | slice starting utilization | 54% | 52% (die 164.16 x 136 um) | S3 |
 | strip outline | about 6:1 | 1,415 x 156 um, 9.1:1, not met | T1 |
