@@ -18,6 +18,7 @@ module cce_tb;
   localparam int BIST_CYCLE_LIMIT = 2000;
   localparam int BIST_HOLD_LIMIT = 32;
   localparam int BIST_BUSY_HCLK = 16;
+  localparam int STAGING_NEARLY_FULL = 120;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -178,6 +179,7 @@ module cce_tb;
   bit accepted [SLICES];
   tile_t recent_tiles [SLICES][$];
   bit ready_watch;
+  longint input_held_samples;
   bit rb_ready_moved;
   logic [7:0] rb_ready_before;
 
@@ -791,7 +793,7 @@ module cce_tb;
       end
     end
 
-    // ports of logic in reset, which rst_n reaches some cycles after it falls and leaves some cycles after it rises
+    // ports of logic in reset
     held_by_reset = core_low_samples >= CORE_RESET_REACH || core_release_check > 0;
     if (held_by_reset && (rb_ready != 0 || cs_valid != 0 || meta_valid)) begin
       fail($sformatf("core in reset (rst_n low for %0d cycles) but rb_ready %02h cs_valid %02h meta_valid %0b",
@@ -810,6 +812,9 @@ module cce_tb;
       if (accepted[s]) begin
         record_input_beat(s, rb_data[128*s +: 128], at_edge);
       end
+    end
+    if (!core_low && core_high_samples > 40 && !hold_active && rb_ready != 8'hff) begin
+      input_held_samples++;
     end
     if (ready_watch && first_accept_edge >= 0 && rb_ready != 8'hff) begin
       fail($sformatf("rb_ready %02h fell during the sustained workload", rb_ready));
@@ -873,7 +878,7 @@ module cce_tb;
     previous_core_low = core_low;
   endfunction
 
-  // Core cycle: ready inputs at a quarter period, render backend at half, sample at nine tenths
+  // Core cycle: inputs well away from the edges, outputs sampled just before the next one
   always begin
     @(posedge clk);
     core_edge++;
@@ -1732,6 +1737,7 @@ module cce_tb;
     meta_ready_mode = READY_ALWAYS;
     meta_ready_chance = 100;
     ready_watch = 1'b0;
+    input_held_samples = 0;
     rb_ready_moved = 1'b0;
     rb_ready_before = '0;
     input_epoch = 0;
@@ -2112,7 +2118,30 @@ module cce_tb;
       phase++;
     end
     set_ready_all(READY_ALWAYS);
-    note($sformatf("%0d back-pressure phases", phase));
+    note($sformatf("%0d back-pressure phases, rb_ready low in %0d cycles", phase, input_held_samples));
+    if (input_held_samples == 0) begin
+      fail("back-pressure never reached rb_ready");
+    end
+    drain();
+
+    // a held stream fills the staging buffer before rb_ready falls
+    begin
+      int s;
+      longint beats_before;
+      longint beats_taken;
+      s = random.below(SLICES);
+      cs_ready_mode[s] = READY_HELD;
+      beats_before = input_tiles_total[s] * 4;
+      send_tiles(s, 60);
+      clk_cycles(400);
+      beats_taken = input_tiles_total[s] * 4 + input_beats[s] - beats_before;
+      note($sformatf("slice %0d took %0d beats with its stream held", s, beats_taken));
+      if (rb_ready[s] || beats_taken < STAGING_NEARLY_FULL) begin
+        fail($sformatf("slice %0d took %0d beats with its stream held, rb_ready %0b; the staging buffer holds 128",
+                       s, beats_taken, rb_ready[s]));
+      end
+      cs_ready_mode[s] = READY_ALWAYS;
+    end
   endtask
 
   // Register block
@@ -2506,6 +2535,7 @@ module cce_tb;
   task automatic test_reset_fabric();
     longint restarts_before;
     logic [31:0] status;
+    logic [63:0] data_out;
 
     set_ready_all(READY_ALWAYS);
     wait_restarts();
@@ -2513,6 +2543,8 @@ module cce_tb;
     calibrate_meta_delay();
     bist_run_regs(32'h0, "BIST before the fabric resets");
     set_meta_idle(32'd25);
+    tap_reset_by_mode();
+    tap_instruction_load(IR_BYPASS);
     restarts_before = restarts_paired[0];
     set_ready_all(READY_RANDOM, 75);
     set_traffic(100000, CONTENT_MIXED, 20);
@@ -2583,6 +2615,10 @@ module cce_tb;
 
     if (restarts_paired[0] != restarts_before) begin
       fail($sformatf("%0d core restarts during fabric resets", restarts_paired[0] - restarts_before));
+    end
+    tap_scan(9, 64'h1ff, data_out);
+    if (data_out[8:0] != 9'h1fe) begin
+      fail($sformatf("BYPASS scan after fabric resets gives %03h", data_out[8:0]));
     end
     set_traffic(20, CONTENT_MIXED, 10);
   endtask
@@ -3177,8 +3213,6 @@ module cce_tb;
     set_traffic(20, CONTENT_MIXED, 10);
   endtask
 
-  //@@TESTS@@
-
   // Run
   real watchdog_ns;
 
@@ -3224,7 +3258,6 @@ module cce_tb;
       "bist_tap": test_bist_tap();
       "bist_regs": test_bist_regs();
       "bist_refused": test_bist_refused();
-      //@@DISPATCH@@
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
