@@ -34,7 +34,7 @@ SLICE_PLACE_INPUTS = $(SLICE)/keys/floorplan.key $(SCRIPTS)/scan_stitch.tcl
 SLICE_CTS_INPUTS = $(SLICE)/keys/place.key $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
 SLICE_ROUTE_INPUTS = $(SLICE)/keys/cts.key
 SLICE_FINAL_INPUTS = $(SLICE)/keys/route.key
-SLICE_ABSTRACT_INPUTS = $(SLICE)/keys/place.key $(SCRIPTS)/write_abstract.tcl
+SLICE_ABSTRACT_INPUTS = $(SLICE)/keys/cts.key $(SCRIPTS)/write_abstract.tcl
 
 # Top
 TOP = build/vyatka_cce
@@ -79,7 +79,7 @@ $(SLICE)/keys/route.key: $(SLICE)/keys/cts.key FORCE
 	$(call update-key,$(SLICE_ROUTE_INPUTS))
 $(SLICE)/keys/final.key: $(SLICE)/keys/route.key FORCE
 	$(call update-key,$(SLICE_FINAL_INPUTS))
-$(SLICE)/keys/abstract.key: $(SLICE)/keys/place.key FORCE
+$(SLICE)/keys/abstract.key: $(SLICE)/keys/cts.key FORCE
 	$(call update-key,$(SLICE_ABSTRACT_INPUTS))
 
 $(TOP)/keys/synth.key: FORCE
@@ -137,12 +137,12 @@ $(SLICE)/final.gds: $(SLICE)/keys/final.key | $(SLICE)/routed.odb
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE)/final.odb
 	cp $(SLICE_RESULTS)/6_final.gds $@
 
-# Views of the slice for the top, from its placed database for now, one
-# corner a session
-$(SLICE)/views/cce_slice.lef: $(SLICE)/keys/abstract.key | $(SLICE)/placed.odb
+# Views of the slice for the top, from its database after the clock tree
+# for now, one corner a session
+$(SLICE)/views/cce_slice.lef: $(SLICE)/keys/abstract.key | $(SLICE)/cts.odb
 	mkdir -p $(SLICE)/views
 	for corner in slow fast typical; do \
-	    ABSTRACT_ODB=$(SLICE)/placed.odb ABSTRACT_DIR=$(SLICE)/views $(SLICE_ORFS) CORNERS=$$corner \
+	    ABSTRACT_ODB=$(SLICE)/cts.odb ABSTRACT_DIR=$(SLICE)/views $(SLICE_ORFS) CORNERS=$$corner \
 	        RUN_SCRIPT=$(SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 

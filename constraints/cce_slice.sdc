@@ -1,13 +1,17 @@
 # cce_slice constraints for the modes func, shift and bist (ps, fF)
 
 # The sign-off run names the mode. The flow reads this file without one and
-# gets func with scan_en left free, so that shift paths get hold repair.
+# gets func with scan_en left free, so that shift paths get hold repair. The
+# slice's timing views for the top hold nothing, so that they keep the arcs
+# of every mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set slice_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(CCE_ABSTRACT)]} {
+    set slice_mode views
 } else {
     set slice_mode flow
 }
-if {$slice_mode ni {func shift bist flow}} {
+if {$slice_mode ni {func shift bist flow views}} {
     error "cce_slice.sdc: unknown mode $slice_mode"
 }
 
@@ -76,6 +80,11 @@ switch $slice_mode {
         # Implementation only: scan_en stays free so that the scan paths get
         # hold repair.
         set_case_analysis 0 [get_ports test_mode] ;# scan_out held low as in func
+        # scan_en is constant in every sign-off mode, so its own setup at
+        # the core clock is not worth repair time here.
+        set_false_path -setup -from [get_ports scan_en]
+    }
+    views {
     }
 }
 

@@ -84,6 +84,9 @@ switch $top_mode {
         # Implementation only: scan_en stays free so that the scan paths get
         # hold repair.
         hold_register 0 {u_tap/test_mode*} ;# scan_out held low as in func
+        # scan_en is constant in every sign-off mode, so its own setup at
+        # the core clock is not worth repair time here.
+        set_false_path -setup -from [get_ports scan_en]
     }
 }
 
@@ -145,6 +148,15 @@ set_input_delay {*}$core_clock -max [top_outside 450 $core_period] $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max [top_outside 400 $core_period] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# Slice scan outputs outside shift
+if {$top_mode in {func bist}} {
+    set slice_cells [get_cells -filter "ref_name == cce_slice" *]
+    set slice_scan_outs [get_pins -of_objects $slice_cells -filter "lib_pin_name =~ scan_out*"]
+    # Each slice holds its scan_out low through test_mode, which is 0 here,
+    # but its timing view keeps the lockup latch's arc to scan_out.
+    set_false_path -through $slice_scan_outs
+}
 
 # Crossings between the three clocks
 foreach launch {clk hclk tck} {

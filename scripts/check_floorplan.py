@@ -300,18 +300,28 @@ for chain in range(target["chains"]):
         if outs:
             ended = True
             break
+        # the next stage, through any repair buffers on the way
         step = None
-        for iterm in loads(net):
-            master = iterm.getInst().getMaster().getName()
-            pin = iterm.getMTerm().getName()
-            if master.startswith("SDFH") and pin == "SI":
-                step = (iterm.getInst(), "QN", "flop")
-            elif master.startswith("DLLx1") and pin == "D" and "scan_lockup" in iterm.getInst().getName():
-                step = (iterm.getInst(), "Q", "lockup")
-            elif "scan_out_gate" in iterm.getInst().getName() and pin == "A":
-                step = (iterm.getInst(), "Y", "gate")
-            if step:
-                break
+        frontier = [net]
+        seen = set()
+        while frontier and step is None:
+            branch = frontier.pop(0)
+            if branch.getName() in seen:
+                continue
+            seen.add(branch.getName())
+            for iterm in loads(branch):
+                master = iterm.getInst().getMaster().getName()
+                pin = iterm.getMTerm().getName()
+                if master.startswith("SDFH") and pin == "SI":
+                    step = (iterm.getInst(), "QN", "flop")
+                elif master.startswith("DLL") and pin == "D" and "scan_lockup" in iterm.getInst().getName():
+                    step = (iterm.getInst(), "Q", "lockup")
+                elif "scan_out_gate" in iterm.getInst().getName() and pin == "A":
+                    step = (iterm.getInst(), "Y", "gate")
+                elif re.match(r"(BUF|HB)", master) and pin == "A":
+                    frontier.append(iterm.getInst().findITerm("Y").getNet())
+                if step:
+                    break
         if step is None:
             break
         inst, output, kind = step

@@ -61,7 +61,16 @@ foreach entry $::macro_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(CCE_SDC_FILE)
 estimate_parasitics -placement
-repair_timing_helper
+
+# The SRAM inputs need about 50 ps of hold at every corner. The platform's
+# ban on *xp* cells also bars the HB delay cells, which do that in one or two
+# cells where BUFx2 takes five.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set repair_args {}
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+    lappend repair_args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,11 +1,9 @@
 # Scan chains stitched by placement, with lockup latches
 
-# SCAN_CHAINS chains from scan_in[SCAN_FIRST_PORT + c] to scan_out[...].
-# SCAN_ORDER columns: the slice, one column of flops per chain, up its west
-# half and down its east half, so each chain starts and ends at the south
-# edge below its column. SCAN_ORDER loop: the top, one path through the west
-# region and out along the south band and back, dealt to the chains in turn,
-# so every chain starts and ends beside its pins in the west.
+# Each chain runs from scan_in[SCAN_FIRST_PORT + c] to scan_out[...], and
+# starts and ends beside its pins: in the slice, one column of flops a chain
+# (SCAN_ORDER columns), and at the top, one loop out along the south band and
+# back, dealt to the chains in turn (SCAN_ORDER loop).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -46,49 +44,6 @@ proc column_chains {flops count} {
     return $chains
 }
 
-# Loop order: the west region in rows of 5 um, alternating direction, then
-# east along the north half of the south band and back along its south half
-proc loop_chains {flops count west_edge band_top} {
-    set region {}
-    set band_north {}
-    set band_south {}
-    set band_middle [expr {$band_top / 2.0}]
-    foreach flop $flops {
-        lassign $flop inst x y
-        if {$x < $west_edge} {
-            lappend region [list $inst $x $y [expr {int($y / 5.0)}]]
-        } elseif {$y >= $band_middle} {
-            lappend band_north $flop
-        } else {
-            lappend band_south $flop
-        }
-    }
-    set path {}
-    set rows [lsort -integer -decreasing -unique [lmap flop $region {lindex $flop 3}]]
-    set direction -increasing
-    foreach row $rows {
-        set members [lsearch -all -inline -index 3 $region $row]
-        lappend path {*}[lsort -real $direction -index 1 $members]
-        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
-    }
-    lappend path {*}[lsort -real -index 1 $band_north]
-    lappend path {*}[lsort -real -decreasing -index 1 $band_south]
-    set chains {}
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set members {}
-        for {set index $chain} {$index < [llength $path]} {incr index $count} {
-            lappend members [lrange [lindex $path $index] 0 2]
-        }
-        lappend chains $members
-    }
-    return $chains
-}
-
-if {$order eq "columns"} {
-    set chains [column_chains $flops $chain_count]
-} else {
-    set chains [loop_chains $flops $chain_count $::env(SCAN_WEST_EDGE) $::env(SCAN_BAND_TOP)]
-}
 
 # Clock branch of a flop: the clock root behind its gates and buffers and,
 # at the top, the slice span (or the west region) that it sits in. Gated
@@ -117,6 +72,67 @@ proc clock_branch {inst x} {
     return $branch
 }
 
+# Loop order: out along the south band on every other flop by x and back on
+# the rest, then through the west region in rows of 5 um from north to
+# south, its flops on other clocks first. Every chain then starts and ends
+# on the scan ports' own clock, beside the ports.
+proc serpentine {flops} {
+    set rows {}
+    foreach flop $flops {
+        dict lappend rows [expr {int([lindex $flop 2] / 5.0)}] $flop
+    }
+    set path {}
+    set direction -increasing
+    foreach row [lsort -integer -decreasing [dict keys $rows]] {
+        lappend path {*}[lsort -real $direction -index 1 [dict get $rows $row]]
+        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+    }
+    return $path
+}
+
+proc loop_chains {flops count west_edge port_clock} {
+    set band {}
+    set region_port {}
+    set region_other {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        if {$x >= $west_edge} {
+            lappend band $flop
+        } elseif {[clock_root [[$inst findITerm CLK] getNet]] eq $port_clock} {
+            lappend region_port $flop
+        } else {
+            lappend region_other $flop
+        }
+    }
+    set outbound {}
+    set inbound {}
+    set index 0
+    foreach flop [lsort -real -index 1 $band] {
+        if {$index % 2} {
+            set inbound [linsert $inbound 0 $flop]
+        } else {
+            lappend outbound $flop
+        }
+        incr index
+    }
+    set path [concat $outbound $inbound [serpentine $region_other] [serpentine $region_port]]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set members {}
+        for {set index $chain} {$index < [llength $path]} {incr index $count} {
+            lappend members [lindex $path $index]
+        }
+        lappend chains $members
+    }
+    return $chains
+}
+
+if {$order eq "columns"} {
+    set chains [column_chains $flops $chain_count]
+} else {
+    set chains [loop_chains $flops $chain_count $::env(SCAN_WEST_EDGE) $::env(SCAN_PORT_CLOCK)]
+}
+
 proc net_of {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -127,14 +143,15 @@ proc net_of {iterm} {
     return $net
 }
 
-# Lockup latch after a flop, clocked like it and placed on top of it for
-# detailed placement to settle
-proc add_lockup {flop name master} {
+# Lockup latch after a flop, clocked like it. The latch passes data on the
+# falling edge, so it stands beside the flop that it feeds, and the long wire
+# of a jump between regions takes the full cycle from the flop before it.
+proc add_lockup {flop name master place} {
     set block [ord::get_db_block]
     set latch [odb::dbInst_create $block $master $name]
     [$latch findITerm D] connect [net_of [$flop findITerm QN]]
     [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
-    set location [$flop getLocation]
+    set location [$place getLocation]
     $latch setLocation [lindex $location 0] [lindex $location 1]
     $latch setPlacementStatus PLACED
     set output [odb::dbNet_create $block "${name}_q"]
@@ -220,7 +237,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lassign $member flop x y
         set branch [clock_branch $flop $x]
         if {$previous ne "" && $branch ne $previous_branch} {
-            set source [add_lockup $previous "scan_lockup_${port}_$position" $lockup_master]
+            set source [add_lockup $previous "scan_lockup_${port}_$position" $lockup_master $flop]
             puts $report "$port lockup scan_lockup_${port}_$position"
             incr lockups
         } elseif {$previous ne ""} {
@@ -234,7 +251,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # Every chain leaves through a lockup latch and the test_mode gate
-    set tail [add_lockup $previous "scan_lockup_${port}_out" $lockup_master]
+    set tail [add_lockup $previous "scan_lockup_${port}_out" $lockup_master $previous]
     puts $report "$port lockup scan_lockup_${port}_out"
     incr lockups
     set output [port_net "scan_out\[$port\]"]

@@ -2,9 +2,9 @@
 
 source [file join [file dirname [info script]] slice_floorplan.tcl]
 
-# The south macro of each pair comes first: a name with _lo, or 0, sorts
-# ahead of its partner, so u_ram_lo takes the south history slot and
-# u_rf_lo the west staging slot, under rb_data[63:0].
+# A name with _lo, or 0, sorts ahead of its partner, so u_history/u_ram_lo
+# takes the south history slot and u_staging/u_ram_lo the west staging slot,
+# under rb_data[63:0].
 proc find_macros_of {master path} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -5,8 +5,10 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_ODB)
 
-# The view is written without the driving cell, which write_timing_model
-# would count into every arc
+# The view is written from the built clock tree, so that its arcs carry the
+# slice's own insertion delay, and without the driving cell, which
+# write_timing_model would count into every arc.
+set ::clock_tree_built 1
 set ::env(CCE_ABSTRACT) 1
 read_sdc $::env(CCE_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -41,11 +41,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan, outline derived in top_floorplan.tcl from the slice's width in
 # its abstract. Slice origins step by the slice width and an 8.64 um channel
 # from x = 40.176 um, all on multiples of 0.432 um.
-SLICE_WIDTH = $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(SLICE_VIEWS)/cce_slice.lef 2>/dev/null)
-export SLICE_PITCH = $(shell awk 'BEGIN {printf "%.3f", $(or $(SLICE_WIDTH),0) + 8.64}')
-STRIP_CORE_X = $(shell awk 'BEGIN {printf "%.3f", 40.176 + 7 * $(SLICE_PITCH) + $(or $(SLICE_WIDTH),0)}')
-export DIE_AREA = 0 0 $(shell awk 'BEGIN {printf "%.3f", $(STRIP_CORE_X) + 1.08}') 156
-export CORE_AREA = 1.08 1.08 $(STRIP_CORE_X) 154.92
+SLICE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(SLICE_VIEWS)/cce_slice.lef 2>/dev/null)
+export SLICE_PITCH := $(shell awk 'BEGIN {printf "%.3f", $(or $(SLICE_WIDTH),0) + 8.64}')
+STRIP_CORE_X := $(shell awk 'BEGIN {printf "%.3f", 40.176 + 7 * $(SLICE_PITCH) + $(or $(SLICE_WIDTH),0)}')
+export DIE_AREA := 0 0 $(shell awk 'BEGIN {printf "%.3f", $(STRIP_CORE_X) + 1.08}') 156
+export CORE_AREA := 1.08 1.08 $(STRIP_CORE_X) 154.92
 export FOOTPRINT_TCL = flow/scripts/top_pins.tcl
 export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
 # The macro placer checks each fixed slice with this halo against the core
@@ -57,14 +57,17 @@ export POST_PDN_TCL = flow/scripts/top_bumps.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
 export SCAN_EXCLUDE = u_tap/* *reset_sync*
 
-# Placement
+# Placement, with the bus-pipeline stages spread along the south band
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/top_bus_stages.tcl
+export BUS_STAGES = 4
+export BUS_BAND_TOP = 14.04
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_global_place.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 64
 export SCAN_ORDER = loop
 export SCAN_WEST_EDGE = 40.176
-export SCAN_BAND_TOP = 14
+export SCAN_PORT_CLOCK = clk
 export SCAN_REGION_PITCH = $(SLICE_PITCH)
 export SCAN_OUT_GATE = pin cce_slice test_mode
 export SCAN_NO_END = *sync*/stage1*
@@ -74,8 +77,12 @@ export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# TCK's 600 ps of hold uncertainty takes about 600 ps of delay cells on
+# every TAP path, more than the repair's default share of new buffers
+export HOLD_BUFFER_PERCENT = 60
 export TNS_END_PERCENT = 100
 
 # Routing: signals to M7, M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = flow/scripts/top_final_rc.tcl
