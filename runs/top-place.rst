@@ -57,3 +57,36 @@ out 164 um wide at 136 um tall. A taller, narrower slice outline is still to
 be chosen at RTL freeze. The channels are 8.64 um.
 
 Not met: the issue's bar of WNS no worse than -50 ps at the top.
+
+Second run (T2)
+---------------
+
+``top_bus_stages.tcl`` now pins each stage of each pipeline at its share of
+the distance to its slice during global placement, the top chains start and
+end on ``clk`` flops with the ``hclk`` flops in the middle, and lockup latches
+sit beside the flop they feed. The strip is 1,377 x 156 um (8.8:1) with the
+159.408 um slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup WNS slow (ps)
+     - TNS (ps)
+   * - func
+     - +181.2
+     - 0.0
+   * - shift
+     - +589.1
+     - 0.0
+   * - bist
+     - +181.2
+     - 0.0
+
+Hold is -549.7 ps with ideal clocks, which is the 600 ps hold uncertainty of
+``tck``. The placed strip now meets the bar of -50 ps. A trial clock tree of
+the top (not committed as a run) read -467.8 ps of setup on ``meta_data`` and
+on ``cs_ready`` into the slices, because the tree builder hangs the slices'
+clock pins on a branch of their own; the planned trunk and balanced branches
+are not written yet. The outline stays at 8.8:1 against about 6:1; slices of
+about 131 x 171 um would give 6:1.
