@@ -58,6 +58,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - The slice is 1.8 times its planned size with the smallest history
   (`runs/slice-size.rst`), the SLVT share is over its limit, and the strip is
   8.8:1 against about 6:1.
+- `bash .ci/run` took 54 minutes on a clean clone with an empty HOME (four
+  threads), against the aim of 20: the top's early run reads slice views
+  written after the slice's clock tree, and the top's mutants take 12 minutes.
 - Surviving mutants (within the bars) are listed in `runs/mutants.rst`; they
   still need better tests.
 
