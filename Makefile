@@ -295,6 +295,27 @@ bump-sources: $(TOP)/floorplan.odb
 	$(PYTHON) scripts/bump_sources.py $(TOP)/bumps.txt signoff/vyatka_cce.power.toml
 	git diff --exit-code signoff/vyatka_cce.power.toml || { echo "signoff/vyatka_cce.power.toml changed: commit it"; exit 1; }
 
+# Hand-off views of both levels: the strip's abstract and timing models are
+# written one corner a session, like the slice's
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: $(HANDOFF)/vyatka_cce.lef
+$(HANDOFF)/vyatka_cce.lef: $(TOP)/keys/final.key $(SCRIPTS)/write_abstract.tcl | $(TOP)/final.gds $(SLICE)/views/cce_slice.lef
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	    ABSTRACT_ODB=$(TOP)/final.odb ABSTRACT_SPEF=$(TOP)/final.spef ABSTRACT_DIR=$(HANDOFF) $(TOP_ORFS) CORNERS=$$corner \
+	        RUN_SCRIPT=$(SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
+	done
+	cp $(TOP)/final.gds $(HANDOFF)/vyatka_cce.gds
+	cp $(TOP)/final.v $(HANDOFF)/vyatka_cce.v
+	cp $(TOP)/final.spef $(HANDOFF)/vyatka_cce.spef
+	cp constraints/vyatka_cce.sdc $(HANDOFF)/vyatka_cce.sdc
+	cp $(SLICE)/final.gds $(HANDOFF)/cce_slice.gds
+	cp $(SLICE)/final.v $(HANDOFF)/cce_slice.v
+	cp $(SLICE)/final.spef $(HANDOFF)/cce_slice.spef
+	cp constraints/cce_slice.sdc $(HANDOFF)/cce_slice.sdc
+	cp $(SLICE)/views/cce_slice.lef $(SLICE)/views/cce_slice_slow.lib $(SLICE)/views/cce_slice_fast.lib $(HANDOFF)/
+
 # The project's own checks on the final databases
 FLAT_THREADS ?= 2
 .PHONY: flat-timing check-strip

@@ -91,7 +91,9 @@ switch $top_mode {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::env(CCE_ABSTRACT)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers

@@ -396,8 +396,8 @@ estimates for the macros: 4 mW per ``fakeram7_64x256`` and 2.5 mW per
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed databases of both
-levels. None of them is committed.
+``make handoff`` builds the hand-off views from the final databases of both
+levels into ``build/handoff/``. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +420,8 @@ levels. None of them is committed.
      - final Verilog netlist after routing, scan stitched
    * - SPEF
      - strip, slice
-     - parasitics extracted from the final layout, one file per corner
+     - parasitics extracted from the final layout (the kit's extraction
+       rules have one corner)
    * - SDC
      - strip, slice
      - constraints for ``func``, ``shift`` and ``bist``

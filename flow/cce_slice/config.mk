@@ -54,13 +54,20 @@ export SCAN_CHAINS = 8
 export SCAN_ORDER = columns
 export SCAN_OUT_GATE = port test_mode
 export SCAN_NO_END = *sync*/stage1*
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_L
 
 # Clock tree and repair
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# Hold inside the slice reads a few ps worse in flat timing than alone
+export HOLD_SLACK_MARGIN = 25
 export TNS_END_PERCENT = 100
+
+# Sign-off reads slew on routed parasitics, which the placement estimate
+# undercounts by about 10% on the history BIST data fan-out
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -31,10 +31,17 @@ proc register_nets {root} {
     return $found
 }
 
-# Each SRAM clock pin joins the leaf net of the register nearest to it
+# Each SRAM gets a clock buffer of its own at its clock pins, fed from the
+# net above the leaf of the register nearest to it. Hung on that leaf itself,
+# the macro's pin and the wire to it slowed the leaf's registers to 157 ps of
+# slew and drew the leaf buffer's current from a single rail.
+set macro_pins {}
 foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin net_name
+    dict lappend macro_pins [lindex $entry 0] [lrange $entry 1 2]
+}
+dict for {inst_name pins} $macro_pins {
     set inst [$block findInst $inst_name]
+    lassign [lindex $pins 0] pin net_name
     set iterm [$inst findITerm $pin]
     lassign [$iterm getAvgXY] found x y
     set best ""
@@ -52,8 +59,37 @@ foreach entry $::macro_clock_pins {
     if {$best eq ""} {
         set best $net_name
     }
-    $iterm connect [$block findNet $best]
-    utl::info FLW 31 "cts_post.tcl: $inst_name/$pin on $best, [format %.1f [expr {$best_distance / $dbu}]] um from its register"
+    set leaf [$block findNet $best]
+    set feed ""
+    set driver [$leaf getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$feed eq "" || $feed eq "NULL"} {
+        foreach entry $pins {
+            [$inst findITerm [lindex $entry 0]] connect $leaf
+        }
+        utl::info FLW 31 "cts_post.tcl: $inst_name on $best, [format %.1f [expr {$best_distance / $dbu}]] um from its register"
+        continue
+    }
+    set name "clkbuf_sram_[string map {/ _} $inst_name]"
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set sram_net [odb::dbNet_create $block "clknet_sram_[string map {/ _} $inst_name]"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $sram_net
+    foreach entry $pins {
+        [$inst findITerm [lindex $entry 0]] connect $sram_net
+    }
+    set macro_box [$inst getBBox]
+    if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMax] + 2 * $dbu}]
+    } else {
+        set x [expr {[$macro_box xMin] - 2 * $dbu - [[$buffer getMaster] getWidth]}]
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 31 "cts_post.tcl: $inst_name on $name, fed from [$feed getName] above $best"
 }
 
 # Port budgets now count from the built tree, so the constraints are read

@@ -259,10 +259,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$port"]
     [$gate findITerm A] connect $tail
     [$gate findITerm B] connect $test_mode
-    [$gate findITerm Y] connect $output
     set location [$previous getLocation]
     $gate setLocation [lindex $location 0] [lindex $location 1]
     $gate setPlacementStatus PLACED
+    if {[info exists ::env(SCAN_OUT_BUFFER)]} {
+        # The port buffers were placed before the chains existed, so the
+        # gate gets its own buffer at the pin
+        set gated [odb::dbNet_create $block "scan_out_gated_$port"]
+        [$gate findITerm Y] connect $gated
+        set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$port"]
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $output
+        set pin_box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+        $buffer setPlacementStatus PLACED
+    } else {
+        [$gate findITerm Y] connect $output
+    }
 }
 close $report
 
