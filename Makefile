@@ -33,7 +33,8 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE)/keys/synth.key constraints/cce_slice.sdc $(SCR
 SLICE_PLACE_INPUTS = $(SLICE)/keys/floorplan.key $(SCRIPTS)/scan_stitch.tcl
 SLICE_CTS_INPUTS = $(SLICE)/keys/place.key $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
 SLICE_ROUTE_INPUTS = $(SLICE)/keys/cts.key
-SLICE_FINAL_INPUTS = $(SLICE)/keys/route.key
+SLICE_ECO_INPUTS = $(SLICE)/keys/route.key $(SCRIPTS)/eco.tcl
+SLICE_FINAL_INPUTS = $(SLICE)/keys/eco.key
 SLICE_ABSTRACT_INPUTS = $(SLICE)/keys/final.key $(SCRIPTS)/write_abstract.tcl
 
 # Top
@@ -47,9 +48,10 @@ TOP_FLOORPLAN_INPUTS = $(TOP)/keys/synth.key $(SLICE)/keys/abstract.key constrai
 TOP_PLACE_INPUTS = $(TOP)/keys/floorplan.key $(SCRIPTS)/top_bus_stages.tcl $(SCRIPTS)/top_global_place.tcl \
     $(SCRIPTS)/scan_stitch.tcl
 TOP_CTS_INPUTS = $(TOP)/keys/place.key $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl $(SCRIPTS)/top_cts_pre.tcl \
-    $(SCRIPTS)/top_cts_post.tcl $(SCRIPTS)/top_clock_tree.tcl $(SCRIPTS)/top_clock_balance.tcl
+    $(SCRIPTS)/top_cts_post.tcl $(SCRIPTS)/top_clock_tree.tcl $(SCRIPTS)/top_clock_balance.tcl $(SCRIPTS)/top_clock_procs.tcl
 TOP_ROUTE_INPUTS = $(TOP)/keys/cts.key $(SCRIPTS)/top_grt_post.tcl
-TOP_FINAL_INPUTS = $(TOP)/keys/route.key $(SCRIPTS)/top_final_rc.tcl
+TOP_ECO_INPUTS = $(TOP)/keys/route.key $(SCRIPTS)/eco.tcl $(SCRIPTS)/top_clock_eco.tcl $(SCRIPTS)/top_clock_procs.tcl
+TOP_FINAL_INPUTS = $(TOP)/keys/eco.key $(SCRIPTS)/top_final_rc.tcl
 
 .PHONY: all synth floorplan place cts route final signoff clean FORCE
 all: final
@@ -78,7 +80,9 @@ $(SLICE)/keys/cts.key: $(SLICE)/keys/place.key FORCE
 	$(call update-key,$(SLICE_CTS_INPUTS))
 $(SLICE)/keys/route.key: $(SLICE)/keys/cts.key FORCE
 	$(call update-key,$(SLICE_ROUTE_INPUTS))
-$(SLICE)/keys/final.key: $(SLICE)/keys/route.key FORCE
+$(SLICE)/keys/eco.key: $(SLICE)/keys/route.key FORCE
+	$(call update-key,$(SLICE_ECO_INPUTS))
+$(SLICE)/keys/final.key: $(SLICE)/keys/eco.key FORCE
 	$(call update-key,$(SLICE_FINAL_INPUTS))
 $(SLICE)/keys/abstract.key: $(SLICE)/keys/final.key FORCE
 	$(call update-key,$(SLICE_ABSTRACT_INPUTS))
@@ -93,16 +97,19 @@ $(TOP)/keys/cts.key: $(TOP)/keys/place.key FORCE
 	$(call update-key,$(TOP_CTS_INPUTS))
 $(TOP)/keys/route.key: $(TOP)/keys/cts.key FORCE
 	$(call update-key,$(TOP_ROUTE_INPUTS))
-$(TOP)/keys/final.key: $(TOP)/keys/route.key FORCE
+$(TOP)/keys/eco.key: $(TOP)/keys/route.key FORCE
+	$(call update-key,$(TOP_ECO_INPUTS))
+$(TOP)/keys/final.key: $(TOP)/keys/eco.key FORCE
 	$(call update-key,$(TOP_FINAL_INPUTS))
 
 # Slice stages
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice abstract-slice timing-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice abstract-slice timing-slice
 synth-slice: $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/floorplan.odb
 place-slice: $(SLICE)/placed.odb
 cts-slice: $(SLICE)/cts.odb
 route-slice: $(SLICE)/routed.odb
+eco-slice: $(SLICE)/eco.odb
 final-slice: $(SLICE)/final.gds
 abstract-slice: $(SLICE)/views/cce_slice.lef
 timing-slice: $(SLICE)/timing_place.txt
@@ -133,7 +140,13 @@ $(SLICE)/routed.odb: $(SLICE)/keys/route.key | $(SLICE)/cts.odb
 	$(SLICE_ORFS) do-route
 	cp $(SLICE_RESULTS)/5_route.odb $@
 
-$(SLICE)/final.gds: $(SLICE)/keys/final.key | $(SLICE)/routed.odb
+# The misses left after routing, repaired on the routed database, which
+# then replaces the router's in the results
+$(SLICE)/eco.odb: $(SLICE)/keys/eco.key | $(SLICE)/routed.odb
+	ECO_ODB=$(SLICE)/routed.odb $(SLICE_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(SLICE_RESULTS)/5_route.odb $@
+
+$(SLICE)/final.gds: $(SLICE)/keys/final.key | $(SLICE)/eco.odb
 	$(SLICE_ORFS) do-finish do-gds
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE)/final.odb
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE)/final.v
@@ -170,12 +183,13 @@ $(SLICE)/timing_place.txt: $(SLICE)/placed.odb
 	cat $@
 
 # Top stages
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top timing-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top timing-top
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/placed.odb
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/routed.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.gds
 timing-top: $(TOP)/timing_place.txt
 
@@ -205,7 +219,11 @@ $(TOP)/routed.odb: $(TOP)/keys/route.key | $(TOP)/cts.odb
 	$(TOP_ORFS) do-route
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP)/final.gds: $(TOP)/keys/final.key | $(TOP)/routed.odb $(SLICE)/final.gds
+$(TOP)/eco.odb: $(TOP)/keys/eco.key | $(TOP)/routed.odb
+	ECO_ODB=$(TOP)/routed.odb $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP)/final.gds: $(TOP)/keys/final.key | $(TOP)/eco.odb $(SLICE)/final.gds
 	$(TOP_ORFS) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v

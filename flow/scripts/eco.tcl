@@ -1,0 +1,191 @@
+# ECO on the routed database: slew, capacitance, hold and setup misses that
+# remain after detailed routing, repaired on extracted parasitics and routed
+# again in place
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set ::clock_tree_built 1
+read_sdc $::env(CCE_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extracted parasitics, read for each corner
+proc extract_and_read {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    }
+}
+
+# Hold is repaired to a small margin of its own here, not to the flow's,
+# which most endpoints of a routed block are below by design. The slice
+# keeps 5 ps, because flat timing reads hold inside it a few ps worse.
+set ::hold_margin [expr {$::env(DESIGN_NAME) eq "cce_slice" ? 5 : 0}]
+proc report_misses {label} {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    set slew [sta::max_slew_violation_count]
+    set cap [sta::max_capacitance_violation_count]
+    utl::info FLW 80 "eco.tcl: $label: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slew slew and $cap capacitance misses"
+    return [expr {$setup < 0 || $hold < $::hold_margin || $slew > 0 || $cap > 0}]
+}
+
+extract_and_read 5_4_eco_before
+set misses [report_misses "before"]
+
+# Output ports that a gate drives with no buffer between
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        lappend unbuffered $bterm
+    }
+}
+utl::info FLW 81 "eco.tcl: [llength $unbuffered] output ports without a buffer"
+
+if {!$misses && [llength $unbuffered] == 0 && $::env(DESIGN_NAME) ne "vyatka_cce"} {
+    utl::info FLW 82 "eco.tcl: nothing to repair, the routed database is kept"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+# Connections and places before the edits, to find the nets to route again
+proc net_signature {net} {
+    lsort [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+    }]
+}
+set before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_signature $net]
+    }
+}
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+
+# A net that the repair changes loses its extracted parasitics and is
+# estimated from its placement; the router knows no global routes of the
+# routed nets. The extraction after routing judges the result, in scan
+# shift's constraints, which the last repair left loaded.
+remove_fillers
+if {[info exists ::env(FASTROUTE_TCL)]} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -start_incremental
+est::set_parasitics_src placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+if {$::env(DESIGN_NAME) eq "vyatka_cce"} {
+    source [file join [file dirname [info script]] top_clock_eco.tcl]
+}
+
+foreach bterm $unbuffered {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    set driver [$net getFirstOutput]
+    $driver disconnect
+    set inner [odb::dbNet_create $block "eco_port_[regsub -all {[][]} $name _]"]
+    $driver connect $inner
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "eco_port_buffer_[regsub -all {[][]} $name _]"]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+
+# The SRAM inputs need their hold at every corner; the HB delay cells do it
+# in one or two cells
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_design_helper
+repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations -verbose
+repair_timing -setup -verbose
+
+# Hold in scan shift, where test_mode is held at 1 and a few TAP paths are
+# sensitized that the flow's mode keeps constant. Exceptions of the flow's
+# mode stay in place in this pass, which repairs hold only.
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(CCE_SDC_FILE)
+repair_timing -hold -hold_margin $::hold_margin -verbose
+
+# Only new and resized cells move
+set moved_ok {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list PLACED [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend moved_ok $inst
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $moved_ok {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are routed again
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+utl::info FLW 83 "eco.tcl: $rerouted nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+if {[info exists ::env(FILL_CELLS)]} {
+    filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+extract_and_read 5_4_eco_after
+report_misses "after, shift"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
