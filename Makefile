@@ -33,7 +33,7 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE)/keys/synth.key constraints/cce_slice.sdc $(SCR
 SLICE_PLACE_INPUTS = $(SLICE)/keys/floorplan.key $(SCRIPTS)/scan_stitch.tcl
 SLICE_CTS_INPUTS = $(SLICE)/keys/place.key $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
 SLICE_ROUTE_INPUTS = $(SLICE)/keys/cts.key
-SLICE_ECO_INPUTS = $(SLICE)/keys/route.key $(SCRIPTS)/eco.tcl
+SLICE_ECO_INPUTS = $(SLICE)/keys/route.key $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl
 SLICE_FINAL_INPUTS = $(SLICE)/keys/eco.key
 SLICE_ABSTRACT_INPUTS = $(SLICE)/keys/final.key $(SCRIPTS)/write_abstract.tcl
 
@@ -50,7 +50,7 @@ TOP_PLACE_INPUTS = $(TOP)/keys/floorplan.key $(SCRIPTS)/top_bus_stages.tcl $(SCR
 TOP_CTS_INPUTS = $(TOP)/keys/place.key $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl $(SCRIPTS)/top_cts_pre.tcl \
     $(SCRIPTS)/top_cts_post.tcl $(SCRIPTS)/top_clock_tree.tcl $(SCRIPTS)/top_clock_balance.tcl $(SCRIPTS)/top_clock_procs.tcl
 TOP_ROUTE_INPUTS = $(TOP)/keys/cts.key $(SCRIPTS)/top_grt_post.tcl
-TOP_ECO_INPUTS = $(TOP)/keys/route.key $(SCRIPTS)/eco.tcl $(SCRIPTS)/top_clock_eco.tcl $(SCRIPTS)/top_clock_procs.tcl
+TOP_ECO_INPUTS = $(TOP)/keys/route.key $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/top_clock_eco.tcl $(SCRIPTS)/top_clock_procs.tcl
 TOP_FINAL_INPUTS = $(TOP)/keys/eco.key $(SCRIPTS)/top_final_rc.tcl
 
 .PHONY: all synth floorplan place cts route final signoff clean FORCE
@@ -143,7 +143,10 @@ $(SLICE)/routed.odb: $(SLICE)/keys/route.key | $(SLICE)/cts.odb
 # The misses left after routing, repaired on the routed database, which
 # then replaces the router's in the results
 $(SLICE)/eco.odb: $(SLICE)/keys/eco.key | $(SLICE)/routed.odb
-	ECO_ODB=$(SLICE)/routed.odb $(SLICE_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	ECO_ODB=$(SLICE)/routed.odb ECO_SPEF=$(SLICE_RESULTS)/5_4_eco_before.spef \
+	    $(SLICE_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	ECO_ODB=$(SLICE)/routed.odb ECO_SPEF=$(SLICE_RESULTS)/5_4_eco_before.spef \
+	    $(SLICE_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(SLICE_RESULTS)/5_route.odb $@
 
 $(SLICE)/final.gds: $(SLICE)/keys/final.key | $(SLICE)/eco.odb
@@ -220,7 +223,10 @@ $(TOP)/routed.odb: $(TOP)/keys/route.key | $(TOP)/cts.odb
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 $(TOP)/eco.odb: $(TOP)/keys/eco.key | $(TOP)/routed.odb
-	ECO_ODB=$(TOP)/routed.odb $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	ECO_ODB=$(TOP)/routed.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef \
+	    $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	ECO_ODB=$(TOP)/routed.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef \
+	    $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 $(TOP)/final.gds: $(TOP)/keys/final.key | $(TOP)/eco.odb $(SLICE)/final.gds

@@ -14,14 +14,9 @@ read_sdc $::env(CCE_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extracted parasitics, read for each corner
-proc extract_and_read {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-    }
+# Extracted parasitics from eco_extract.tcl, read for each corner
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 # Hold is repaired to a small margin of its own here, not to the flow's,
@@ -37,7 +32,6 @@ proc report_misses {label} {
     return [expr {$setup < 0 || $hold < $::hold_margin || $slew > 0 || $cap > 0}]
 }
 
-extract_and_read 5_4_eco_before
 set misses [report_misses "before"]
 
 # Output ports that a gate drives with no buffer between
@@ -75,21 +69,13 @@ foreach net [$block getNets] {
 }
 set placed {}
 foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+    dict set placed [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # A net that the repair changes loses its extracted parasitics and is
-# estimated from its placement; the router knows no global routes of the
-# routed nets. The extraction after routing judges the result, in scan
-# shift's constraints, which the last repair left loaded.
+# estimated from its placement. The extraction after routing judges the
+# result, in scan shift's constraints, which the last repair left loaded.
 remove_fillers
-if {[info exists ::env(FASTROUTE_TCL)]} {
-    source $::env(FASTROUTE_TCL)
-} else {
-    source $::env(PLATFORM_DIR)/fastroute.tcl
-}
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-global_route -start_incremental
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -119,7 +105,16 @@ global_connect
 # The SRAM inputs need their hold at every corner; the HB delay cells do it
 # in one or two cells
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# The timer skips nets that case analysis holds, and every mode holds
+# test_mode. Its net still switches when the mode changes and sign-off holds
+# it to the slew limit, so it is repaired with the case lifted.
+foreach cell [all_registers -cells] {
+    if {[string match u_tap/test_mode* [get_full_name $cell]]} {
+        unset_case_analysis [get_pins -of_objects $cell -filter "direction == output"]
+    }
+}
 repair_design_helper
+read_sdc $::env(CCE_SDC_FILE)
 repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations -verbose
 repair_timing -setup -verbose
 
@@ -134,7 +129,7 @@ repair_timing -hold -hold_margin $::hold_margin -verbose
 set moved_ok {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list PLACED [[$inst getMaster] getName]]} {
+    if {[dict exists $placed $name] && [lrange [dict get $placed $name] 0 1] eq [list PLACED [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend moved_ok $inst
     }
@@ -172,8 +167,52 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-utl::info FLW 83 "eco.tcl: $rerouted nets to route again"
-global_route -end_incremental
+
+# A cell that lands beside an old one can cover the pin access of a net
+# that the edits left alone, and the router then stops (DRT-1231). The nets
+# of every cell in a row beside a new, moved or resized one are routed
+# again too.
+set rows {}
+set changed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    set name [$inst getName]
+    if {![dict exists $placed $name]
+        || [lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]
+        || [lindex [dict get $placed $name] 2] ne [$inst getLocation]} {
+        lappend changed $inst
+    }
+}
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x_min x_max neighbour
+        if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} {
+            continue
+        }
+        foreach iterm [$neighbour getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+    }
+}
+utl::info FLW 83 "eco.tcl: [llength $changed] cells new, moved or resized, $rerouted nets to route again"
+
+# The global router takes only the nets that have no wires left
+if {[info exists ::env(FASTROUTE_TCL)]} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
@@ -186,6 +225,13 @@ if {[info exists ::env(FILL_CELLS)]} {
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-extract_and_read 5_4_eco_after
-report_misses "after, shift"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Judged once the database is written, since the extractor reorders its wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+report_misses "after, shift"
