@@ -309,6 +309,9 @@ for chain in range(target["chains"]):
             if branch.getName() in seen:
                 continue
             seen.add(branch.getName())
+            if any(b.getName() == f"scan_out[{port}]" for b in branch.getBTerms()):
+                ended = True
+                break
             for iterm in loads(branch):
                 master = iterm.getInst().getMaster().getName()
                 pin = iterm.getMTerm().getName()
@@ -322,7 +325,7 @@ for chain in range(target["chains"]):
                     frontier.append(iterm.getInst().findITerm("Y").getNet())
                 if step:
                     break
-        if step is None:
+        if ended or step is None:
             break
         inst, output, kind = step
         if kind == "flop":
