@@ -69,7 +69,7 @@ foreach net [$block getNets] {
 }
 set placed {}
 foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
+    dict set placed [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
 
 # A net that the repair changes loses its extracted parasitics and is
@@ -129,7 +129,7 @@ repair_timing -hold -hold_margin $::hold_margin -verbose
 set moved_ok {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [lrange [dict get $placed $name] 0 1] eq [list PLACED [[$inst getMaster] getName]]} {
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list PLACED [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend moved_ok $inst
     }
@@ -168,45 +168,16 @@ foreach net [$block getNets] {
     }
 }
 
-# A cell that lands beside an old one can cover the pin access of a net
-# that the edits left alone, and the router then stops (DRT-1231). The nets
-# of every cell in a row beside a new, moved or resized one are routed
-# again too.
-set rows {}
-set changed {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    set name [$inst getName]
-    if {![dict exists $placed $name]
-        || [lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]
-        || [lindex [dict get $placed $name] 2] ne [$inst getLocation]} {
-        lappend changed $inst
-    }
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-foreach inst $changed {
-    set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry x_min x_max neighbour
-        if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} {
-            continue
-        }
-        foreach iterm [$neighbour getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr rerouted
-            }
-        }
-    }
-}
-utl::info FLW 83 "eco.tcl: [llength $changed] cells new, moved or resized, $rerouted nets to route again"
+utl::info FLW 83 "eco.tcl: $rerouted nets to route again"
 
-# The global router takes only the nets that have no wires left
+# Access points of the new and moved cells, which the router needs
+# (DRT-1231 without them), then global routes of the nets that have no
+# wires left
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
 if {[info exists ::env(FASTROUTE_TCL)]} {
     source $::env(FASTROUTE_TCL)
 } else {
@@ -214,10 +185,16 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 }
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# The flow's own router settings
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 if {[info exists ::env(FILL_CELLS)]} {
     filler_placement $::env(FILL_CELLS)
