@@ -3,10 +3,11 @@ include = ["signoff/vyatka_cce.limits.toml", "signoff/vyatka_cce.power.toml"]
 design = "design.json"
 patience = 6
 
-# The slice's views: from its final database, or in CI's early run from its
-# placed database (make views-placed-slice)
+# The slice's views and GDS: from its final database, or in CI's early run
+# the views of its placed database (make views-placed-slice)
 [vars]
 slice_views = "build/cce_slice/views"
+slice_gds = "build/cce_slice/final.gds"
 
 [files]
 synth = "build/vyatka_cce/synth.v"
@@ -39,7 +40,7 @@ model = ["tb/models/cce_sram_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "cce_slice"
 lef = "$slice_views/cce_slice.lef"
-gds = "build/cce_slice/final.gds"
+gds = "$slice_gds"
 lib = { slow = "$slice_views/cce_slice_slow.lib", fast = "$slice_views/cce_slice_fast.lib", typical = "$slice_views/cce_slice_typical.lib" }
 report = "build/signoff/cce_slice/report.json"
 
