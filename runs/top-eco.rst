@@ -78,7 +78,11 @@ ran the flow's ``pin_access`` and router arguments first. The cell and its
 neighbours are the same before and after the ECO, and its SE pin has one
 preferred access point in the database written just before the router
 starts. The cause is not found, so the strip's database stays that of T7
-without the ECO, and its sign-off rows in ``signoff/pending`` are T7's.
+without the ECO, and its sign-off rows in ``signoff/pending`` are T7's. One
+lead for the next attempt: the router read 207,385 guides and assigned
+tracks to 91,097 vertical wires, so it took up far more than the 419 nets
+whose wires the ECO removed, and its first iteration found 424 violations
+at 10%, where an incremental route should find a handful.
 
 Flat timing of T7 with the final slice of S6 (``scripts/flat_timing.sh``,
 both netlists and SPEFs, one session per mode and corner):
@@ -111,3 +115,31 @@ The scan shift simulation passes all 68 chains and the BIST simulation from
 the TAP passes, with the stuck bits read back, on the final netlists of T7
 and S6. The strip's SLVT share is 19.4% and its outline 5.80:1
 (``scripts/check_strip.py``).
+
+The full ``signoff run`` of T7, with the views of S6 (``-D slice_views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - result
+   * - lock, design, bench, coverage, mutants, size, gatesim, equiv, rtl,
+       structure, placement, macros, grid, routing, power, corners,
+       parasitics, sdc, constrained, exceptions, goals
+     - pass (mutants: 29 of 30 caught, control 18 of 20; power 385.1 mW)
+   * - slack, clocks, electrical
+     - as in the table above
+   * - crossings
+     - the first stages of ``u_regs.u_status_sync`` also feed scan lockup
+       latches, since the top's chains change clock branch right after them
+   * - ir
+     - 3.28% on VDD and 3.35% on VSS against 2.0%, over slices 5 and 7
+   * - drc
+     - 88 markers of M9.W.5 (M9 at most 2 um wide) at the 16 um bump pads
+       that ``top_bumps.tcl`` draws on the M9 straps, and the slice cell
+       differs from S7's GDS; the deck ran on 452 of 2,260 windows
+   * - lvs
+     - the slice cell differs from S7's GDS; against S6's GDS
+       (``-D slice_gds``) every item passes
+   * - levels, record
+     - open: the slice's run is S7 and SIGNOFF OPEN; no strip figures recorded
