@@ -98,6 +98,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
   pins, which take vias only from the M5 straps that cross them; next, finer
   M5 straps over the macros in the macro grid. Strip: 3.35% against 2.0%
   over the slices; next, denser M7 and M8 straps.
+- DRC at the strip: `top_bumps.tcl` draws each bump as a 16 um square on
+  its M9 strap, and M9 may be at most 2 um wide (88 markers). The pads must
+  be drawn as strap-width fingers, or left to the IR model alone.
 - Crossings at the strip: the first stages of the BIST status synchronisers
   also feed scan lockup latches, because the top's chains change clock
   branch right after them. The scan stitch must keep lockups off a
