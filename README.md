@@ -61,11 +61,11 @@ build the strip on S7 and stop at its ECO stage (below).
 | slice starting utilization | 54% | 53.7% (die 128.304 x 168.48 um) | S7 |
 | strip outline | about 6:1 | 1,128.2 x 194.48 um, 5.80:1 | T7 |
 | channels between slices | at most 10 um | 8.64 um | T7 |
-| scan chains | 8 per slice, 4 at the top, within 5% | 1,144 to 1,145 flops per slice chain, 929 to 930 at the top; all 68 shift on the final netlists | S7, T7 |
+| scan chains | 8 per slice, 4 at the top, within 5% | 1,144 to 1,145 flops per slice chain, 929 to 930 at the top; all 68 shift on the final netlists of T7 and S6 | S7, T7 |
 | memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, stuck bits read back with their macro | T7 with S6 |
 | static IR drop | 2.0% top plus 0.4% slice | slice 0.449% (not met); strip 3.35% on VSS, 3.28% on VDD (not met) | S7, T7 |
 | static IR drop in scan shift | 2.4% for both levels | 1.48% on VSS (slice 0.18%, top 1.30%), extracted parasitics (`scripts/ir_shift.sh`) | T7 with S6 |
-| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% lines and branches | S7, CI |
+| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% lines and branches | S7, T7, CI |
 
 ## RTL freeze
 
@@ -133,6 +133,11 @@ project's sign-off. Only SIGNOFF PASS counts as signed off.
     make signoff            # both levels to GDS (ECO stage included), signoff run at each, then own-checks
     make handoff            # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff
     make own-checks         # flat timing, scan and BIST netlist runs, reset run, strip, floorplan, IR in shift
+
+`make signoff` has not yet run from a clean checkout in one go: each stage
+of runs S7 and T7 was run through its own target or its recipe's commands.
+`make handoff` has not run either; its commands wrote the strip's abstract
+and slow timing model from run T7 by hand.
 
 The test command is `bash .ci/run`. It took 16.2 minutes on a clean clone
 with an empty HOME and four threads at commit `deb20e7`, beside two other
