@@ -52,7 +52,9 @@ The ECO stage (``flow/scripts/eco.tcl`` with ``top_clock_eco.tcl``) works on
 the routed database with extracted parasitics. It delays each slice's leaf
 to the latest slice pin and each tap to its slice's registers, lifts the
 case on ``test_mode`` for slew repair, repairs hold in the flow's mode and
-then in scan shift, and buffers the four ports. It ran against the views of
+then in scan shift, and buffers output ports that a gate drives directly
+(six in this run: the four ``scan_out`` ports and two tied ones, which it
+now leaves alone). It ran against the views of
 run S7, whose abstract is the same file as S6's and whose insertion delay is
 21 ps shorter (233.5 to 297.0 ps against 234.5 to 338.5)::
 
@@ -82,7 +84,9 @@ without the ECO, and its sign-off rows in ``signoff/pending`` are T7's. One
 lead for the next attempt: the router read 207,385 guides and assigned
 tracks to 91,097 vertical wires, so it took up far more than the 419 nets
 whose wires the ECO removed, and its first iteration found 424 violations
-at 10%, where an incremental route should find a handful.
+at 10%, where an incremental route should find a handful. Where the
+router stops, ``eco.tcl`` now keeps the routed database as it came and
+warns (FLW-84), so that ``make signoff`` reaches sign-off.
 
 Flat timing of T7 with the final slice of S6 (``scripts/flat_timing.sh``,
 both netlists and SPEFs, one session per mode and corner):

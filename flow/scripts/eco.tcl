@@ -42,7 +42,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && ![regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} {
         lappend unbuffered $bterm
     }
 }
@@ -195,7 +195,13 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+# Where the router stops (DRT-1231 on the strip, run T7), the routed
+# database is kept as it came, and sign-off judges it without the ECO
+if {[catch {detailed_route {*}$route_args} message]} {
+    utl::warn FLW 84 "eco.tcl: detailed routing stopped ($message), the routed database is kept without the ECO"
+    file copy -force $::env(ECO_ODB) $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
 if {[info exists ::env(FILL_CELLS)]} {
     filler_placement $::env(FILL_CELLS)
 }

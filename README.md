@@ -44,7 +44,8 @@ the slice's flow of commit `19f5cc5` (its ECO stage found nothing to
 repair); run T7 is the strip's flow of commit `d23fc33`, which had no ECO
 stage yet, on the views of S6. Each figure names its run, and
 `runs/runs.rst` lists the runs. A clean `make signoff` at this commit would
-build the strip on S7 and stop at its ECO stage (below).
+build the strip on S7, and keep it unrepaired if its ECO route stops again
+(below).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -90,8 +91,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
   for the changed nets, but its incremental detailed route stops with
   DRT-1231 on `u_coalescer/held_codes[454]/SE`, a pin whose cell and
   neighbours the ECO leaves alone. Routing that cell's neighbours again and
-  running the flow's pin access first did not help. `make signoff` therefore
-  stops at the strip's ECO stage. Next: find why the router loses that
+  running the flow's pin access first did not help. Where the router stops,
+  the ECO stage now keeps the routed database as it came and says so, so
+  `make signoff` goes on to sign-off with the strip unrepaired. Next: find why the router loses that
   pin's access (it has one preferred access point in the database), or
   balance the tree before routing with clock wires held to M5 and M6.
 - IR drop. Slice: 0.449% against 0.4%, at the staging macros' M4 supply
