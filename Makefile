@@ -142,12 +142,17 @@ $(SLICE)/routed.odb: $(SLICE)/keys/route.key | $(SLICE)/cts.odb
 
 # The misses left after routing, repaired on the routed database, which
 # then replaces the router's in the results
+# Arguments: the level's folder, its results, its ORFS call
+define eco-stage
+	ECO_ODB=$(1)/routed.odb ECO_SPEF=$(2)/5_4_eco_before.spef \
+	    $(3) RUN_SCRIPT=$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	ECO_ODB=$(1)/routed.odb ECO_SPEF=$(2)/5_4_eco_before.spef \
+	    $(3) RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(2)/5_route.odb $(1)/eco.odb
+endef
+
 $(SLICE)/eco.odb: $(SLICE)/keys/eco.key | $(SLICE)/routed.odb
-	ECO_ODB=$(SLICE)/routed.odb ECO_SPEF=$(SLICE_RESULTS)/5_4_eco_before.spef \
-	    $(SLICE_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
-	ECO_ODB=$(SLICE)/routed.odb ECO_SPEF=$(SLICE_RESULTS)/5_4_eco_before.spef \
-	    $(SLICE_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(SLICE_RESULTS)/5_route.odb $@
+	$(call eco-stage,$(SLICE),$(SLICE_RESULTS),$(SLICE_ORFS))
 
 $(SLICE)/final.gds: $(SLICE)/keys/final.key | $(SLICE)/eco.odb
 	$(SLICE_ORFS) do-finish do-gds
@@ -223,11 +228,7 @@ $(TOP)/routed.odb: $(TOP)/keys/route.key | $(TOP)/cts.odb
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 $(TOP)/eco.odb: $(TOP)/keys/eco.key | $(TOP)/routed.odb
-	ECO_ODB=$(TOP)/routed.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef \
-	    $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
-	ECO_ODB=$(TOP)/routed.odb ECO_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef \
-	    $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(TOP_RESULTS)/5_route.odb $@
+	$(call eco-stage,$(TOP),$(TOP_RESULTS),$(TOP_ORFS))
 
 $(TOP)/final.gds: $(TOP)/keys/final.key | $(TOP)/eco.odb $(SLICE)/final.gds
 	$(TOP_ORFS) do-finish do-gds

@@ -141,9 +141,9 @@ of runs S7 and T7 was run through its own target or its recipe's commands.
 `make handoff` has not run either; its commands wrote the strip's abstract
 and slow timing model from run T7 by hand.
 
-The test command is `bash .ci/run`. It took 16.2 minutes on a clean clone
-with an empty HOME and four threads at commit `deb20e7`, beside two other
-runs on the machine: the
+The test command is `bash .ci/run`. It took 16.4 minutes on a clean clone
+with an empty HOME and four threads at commit `73609ea`, beside an ECO run
+on the machine: the
 testbench, mutants and coverage run beside the slice's flow through global
 placement, and the top's early run reads views of the globally placed slice.
 Results go to `build/`, which may be a link to a cache folder.
