@@ -80,8 +80,8 @@ ran the flow's ``pin_access`` and router arguments first. The cell and its
 neighbours are the same before and after the ECO, and its SE pin has one
 preferred access point in the database written just before the router
 starts. The cause is not found, so the strip's database stays that of T7
-without the ECO, and its sign-off rows in ``signoff/pending`` are T7's. One
-lead for the next attempt: the router read 207,385 guides and assigned
+without the ECO, and its sign-off rows in ``signoff/pending`` are T7's. A clue
+for the next attempt: the router read 207,385 guides and assigned
 tracks to 91,097 vertical wires, so it took up far more than the 419 nets
 whose wires the ECO removed, and its first iteration found 424 violations
 at 10%, where an incremental route should find a handful. Where the
