@@ -232,6 +232,18 @@ for {set attempt 1} {1} {incr attempt} {
     file copy -force $::env(ECO_ODB) $::env(RESULTS_DIR)/5_route.odb
     exit
 }
+
+# A route that ends with violations does not replace a clean one: run T8's
+# ECO stopped at 1,007 (M1 and M2 spacing between the rails and clock nets
+# in the west region) after its 64th iteration.
+set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set violations [regexp -all {violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+    utl::warn FLW 86 "eco.tcl: detailed routing ended with $violations violations, the routed database is kept without the ECO"
+    file copy -force $::env(ECO_ODB) $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
 if {[info exists ::env(FILL_CELLS)]} {
     filler_placement $::env(FILL_CELLS)
 }
