@@ -153,55 +153,86 @@ violations after it::
 
     [INFO DRT-0199]   Number of violations = 1744.
 
-It had not ended when this record was written.
+The router's iterations then stalled. DRT-1231 came back at the end of
+the first route, on a pin of a cell that the ECO had left alone, and the
+retry removed that cell's five nets and routed again; the second route
+stopped after its 64th iteration with 1,007 violations, 904 of them M1 and
+M2 spacing between the rails and clock nets of the coalescer in the west
+region::
 
-Not run on T8
--------------
+    [ERROR DRT-1231] Pin g_slice\[6\].u_bist_stage/q\[7\]$_DFF_P_/SE does not have access point
+    [INFO FLW-0085] eco.tcl: router stopped at g_slice\[6\].u_bist_stage/q\[7\]$_DFF_P_, 5 of its nets to route again
+    [INFO DRT-0199]   Number of violations = 1007.
+    Metal Spacing      226    678      2      0      0      0      1      1      0      0
 
-The ECO stage again, the final stage of make's chain, the full sign-off run,
-flat timing and the other own checks. A copy of the routed database without
-the ECO was finished by hand (``do-finish do-gds`` in a folder of its own)
-for a partial sign-off run (``--only slack,clocks,electrical,crossings,power,ir``
-with a copy of the configuration that names that folder's files):
+The stage wrote that database, and make's final stage built the GDS from it.
+Since then, a route that ends with violations no longer replaces the routed
+database (``eco.tcl``, FLW-86). The flow of this commit would therefore
+finish T8's routed database without the ECO.
+
+Full sign-off run
+-----------------
+
+``make signoff-top SIGNOFF_ARGS=--record`` ran in full on make's final
+database of T8 (after the ECO above). The verdict is SIGNOFF FAIL with 21
+checks passed. Four checks (crossings, drc, lvs, record) fail only because
+their pending rows had nothing left to excuse, and those rows are gone now.
+``drc`` ran the deck on 452 of the die's 2,260 windows and judged no marker,
+so the router's 1,007 markers fell outside the sampled windows or in rules
+that stock blocks break too (357,106 such markers were set aside).
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - T7 (full run)
-     - T8 without the ECO
+     - T8 without the ECO (partial run)
+     - T8 after the ECO (full run)
    * - setup, func and bist, slow
      - -31.8 ps, ``cs_ready[4]``, 8 endpoints
      - -119.7 ps, ``rb_valid[5]`` into slice 5, 39 endpoints
+     - -127.9 ps, ``rb_valid[5]`` into slice 5, 61 endpoints
    * - hold, every mode
      - -23.0 ps func, -174.2 ps shift
      - met, worst +2.3 ps (fast corner)
+     - -1.7 ps at the fast corner inside ``g_slice[3].u_bist_stage``
    * - port skew, slow
      - 111.7 ps against 50
-     - 111.5 ps against 50 (``u_coalescer/closed[0]`` at 890 ps, mean 1,002)
-   * - clock slew
+     - 111.5 ps (``u_coalescer/closed[0]`` at 890 ps, mean 1,002)
+     - 110.2 ps (``u_coalescer/closed[0]`` at 909 ps, mean 1,020)
+   * - clock slew, typical
      - met
-     - 63.9 ps against 60 at one lockup latch (typical corner)
-   * - slew
+     - 63.9 ps against 60 at ``scan_lockup_66_11``
+     - 64.3 ps at the same latch
+   * - slew, slow
      - 10 pins, 3.66 ns on ``test_mode``
-     - 61 pins at the slow corner, worst 0.419 ns against 0.32 in the coalescer
+     - 61 pins, worst 0.419 ns against 0.32
+     - 16 pins, worst 0.420 ns
    * - crossings
      - first stages feed lockups
      - pass, 11 of 11
+     - pass
    * - IR, VDD and VSS
      - 3.28% and 3.35%
      - 2.115% and 2.085% against 2.0%
+     - 2.115% and 2.085%
    * - power
      - 385.1 mW
      - 385.8 mW
-   * - routing (``--only drc,routing``)
-     - pass
-     - pass, 6 of 6
+     - 385.9 mW
+   * - drc, lvs, routing
+     - 88 M9.W.5 markers; lvs against S6
+     - routing pass
+     - pass (drc on 452 of 2,260 windows)
 
-The hold and crossings fixes hold, and the grid took two thirds of the
-strip's excess drop away. Port skew did not move: the balance equalizes each
-tap's mean with its slice, while the check counts every port register from
-the mean over all the top's registers, and the coalescer's gated registers
-sit about 110 ps after its ungated ones. The next change is to balance
-against that single mean (or to move the gated registers' taps earlier), and
-to widen the M7 straps.
+The hold and crossings fixes hold, the pads drawn as fingers cleared the
+M9 width markers, and the grid took two thirds of the strip's excess drop
+away. The ECO won 45 slew pins and lost 8 ps of setup and 4 ps of hold.
+Port skew did not move: the balance sets each tap's mean to its slice,
+while the check holds every port register within 50 ps of the mean over
+all registers, and the coalescer's free-running port registers sit on
+leaves that the tool balanced about 120 ps before its gated ones. The
+setup miss is on the render-backend inputs, whose paths carry hold buffers
+from the tree stage's shift pass (``repair_shift_hold``), which timed with
+``scan_en`` held at 1 and so clocked no register behind a clock gate. Run T9
+takes both on (``runs/top-t9.rst``).
