@@ -747,8 +747,14 @@ builds the trees below the taps, below each clock gate, and for ``hclk`` and
 The slices' registers sit behind their ``clk`` pin by the slice's own insertion
 delay, taken from its timing view as the mean of its earliest and latest
 register (about 275 ps at the slow corner). After the tool's trees are built,
-each tap is delayed by a chain of buffers until the mean arrival at its
-registers equals that of the slice in its column, at the slow corner. Every
+each tap is delayed by a chain of buffers until 95% of its registers are
+clocked no later than the slice's registers in its column, at the slow
+corner. Below a tap the tool balances a gated branch only coarsely against a
+free-running one: in run T8 the gated registers of the west region came
+about 120 ps after the free-running ones, and the port registers of the
+coalescer missed the port-skew limit by 61 ps. So every leaf of the tool's
+trees that is still early is delayed to the same target, by chains of
+``BUFx4f`` put in as high in its tree as the leaves below agree. Every
 tap shares the trunk and tree with the slices, so the top's registers and the
 slices' registers differ only below a leaf, where both are cell delays that
 track across corners. The target is 30 ps of skew between any slice's
@@ -763,8 +769,13 @@ same chains of buffers, on each stage's real wires. At the end of the tree
 stage it is done on a global route of its own, and after the last global
 route the new buffers are routed incrementally. Every leaf is delayed to the
 latest slice pin, and to later still where a tap's registers are later than
-their slice's, and then each tap is delayed to its target. The ECO stage does
-the same on extracted parasitics.
+their slice's, then each tap is delayed to its target, and then each early
+leaf. The ECO stage does the same on extracted parasitics.
+
+A lockup latch stands beside the flop that it feeds and takes the clock of
+the flop before it, which can be some way off. A latch more than 25 um from
+the buffer that drives its clock gets a clock buffer of its own beside it,
+which keeps its clock slew within the limit.
 
 Power plan
 ----------
@@ -779,8 +790,12 @@ straps. The top's signal routing stops at M7.
 
 M7 to M9 have about 0.4 ohm a square, so their straps carry most of the top's
 drop. Each rail has a group of four 1.6 um M9 straps under each column of its
-bumps, 2.4 um apart, all of them under the bump's 16 um pad, and an M8 strap
-every 10 um. M7 straps of 0.544 um stand every 10.8 um for each rail. M9 may
+bumps, 2.4 um apart, all of them under the bump's 16 um pad, and a 1.9 um
+M8 strap every 6 um. In run T8 the drop at a slice grew with the distance
+from the slice's middle to the nearest bump column of the rail (8.9 mV at
+no distance, 14.8 mV at 24 um), which is the M8 run between them, so T9 has
+twice T8's M8 copper. M8 straps
+stand 1.1 um apart, since the rules want 1 um beside a long edge. M7 straps of 0.544 um stand every 10.8 um for each rail. M9 may
 be at most 2 um wide, so the pad is drawn as a 16 um finger on each of the
 four straps below it (the bump itself sits above M9, which this stack does
 not draw), and the IR analysis feeds the rail along those fingers.

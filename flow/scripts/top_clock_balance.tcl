@@ -1,6 +1,7 @@
 # vyatka_cce core clock, after the tool's tree: each tap of top_clock_tree.tcl
 # is delayed until its registers are clocked with the slices' registers,
-# that is at the slice's clk pin plus the slice's own insertion delay
+# that is at the slice's clk pin plus the slice's own insertion delay, and
+# then each early leaf below it
 
 source [file join [file dirname [info script]] top_clock_procs.tcl]
 
@@ -23,6 +24,7 @@ foreach round {1 2} {
             delay_ahead clk_leaf_$tap $count
         }
     }
+    balance_leaves $slice_latency
     global_connect
 }
 dict for {tap offset} [arrivals $slice_latency] {

@@ -4,7 +4,7 @@
 # apart (run T7), which the port registers of the strip cannot absorb.
 # Every slice's leaf is delayed to the latest slice pin, or later where a
 # tap's registers are late, then every tap's registers to the slices'
-# registers.
+# registers, then every early leaf of a tap's tree.
 
 source [file join [file dirname [info script]] top_clock_procs.tcl]
 
@@ -46,6 +46,10 @@ foreach round {1 2} {
             delay_ahead clk_tap_$tap $count
         }
     }
+    if {[info exists ::clock_estimate]} {
+        eval $::clock_estimate
+    }
+    balance_leaves $slice_latency 0
     global_connect
 }
 if {[info exists ::clock_estimate]} {

@@ -23,9 +23,11 @@ proc slice_pin_arrivals {} {
     return $pins
 }
 
-# Arrival at each slice's registers, and mean arrival at the registers below
-# each tap. Placement estimates unless the caller has read parasitics.
-proc arrivals {slice_latency {estimate 1}} {
+# Every core clock register below a tap: its tap, the cells between the tap
+# and its clock pin (its leaf first), its arrival and the arrival of the
+# slices' registers in its column. Placement estimates unless the caller has read
+# parasitics.
+proc register_arrivals {slice_latency {estimate 1}} {
     if {$estimate} {
         estimate_parasitics -placement
     }
@@ -36,12 +38,12 @@ proc arrivals {slice_latency {estimate 1}} {
     dict set targets west [dict get $targets 0]
 
     # Registers by tap, found by walking each tap's tree
-    set totals {}
-    set counts {}
+    set records {}
     set unreached {}
     foreach pin [all_registers -clock clk -clock_pins] {
         set tap ""
         set net [get_nets -of_objects $pin]
+        set path {}
         for {set depth 0} {$depth < 40 && $tap eq ""} {incr depth} {
             set name [get_full_name $net]
             if {[regexp {^clk_tap_([0-9]+|west)_out$} $name -> tap]} {
@@ -51,6 +53,7 @@ proc arrivals {slice_latency {estimate 1}} {
             if {[llength $driver] != 1} {
                 break
             }
+            lappend path [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
             set clock_input ""
             foreach candidate [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
                 if {[get_property $candidate lib_pin_name] in {A CLK}} {
@@ -67,40 +70,119 @@ proc arrivals {slice_latency {estimate 1}} {
         }
 
         # A register that the timer reaches with no arrival (-inf after
-        # global routing, run T8) is left out of the mean and counted
+        # global routing, run T8) is left out and counted
         set arrival [get_property $pin arrival_max_rise]
         if {abs($arrival) > 1e6} {
             dict incr unreached $tap
             continue
         }
-        dict incr counts $tap
-        dict set totals $tap [expr {[dict exists $totals $tap] ? [dict get $totals $tap] : 0.0}]
-        dict set totals $tap [expr {[dict get $totals $tap] + $arrival}]
+        lappend records [list $tap $path $arrival [dict get $targets $tap]]
+    }
+    dict for {tap count} $unreached {
+        utl::info FLW 63 "top_clock_balance.tcl: tap $tap, $count registers without an arrival"
+    }
+    return $records
+}
+
+# Offset of each tap from its target. A tap is judged by the arrival that
+# 95% of its registers reach, not by their mean: the gated registers come
+# up to 120 ps after the free-running ones on the same tap (run T8), and
+# the leaves are balanced to the tap's target afterwards, which a mean
+# would then read as late.
+proc arrivals {slice_latency {estimate 1}} {
+    set by_tap {}
+    foreach record [register_arrivals $slice_latency $estimate] {
+        lassign $record tap path arrival target
+        dict lappend by_tap $tap $arrival
+        dict set targets $tap $target
     }
     set offsets {}
-    dict for {tap total} $totals {
-        set mean [expr {$total / [dict get $counts $tap]}]
-        dict set offsets $tap [expr {[dict get $targets $tap] - $mean}]
-        utl::info FLW 64 [format "top_clock_balance.tcl: tap %s, %d registers at %.1f ps, target %.1f ps, %d without an arrival" \
-            $tap [dict get $counts $tap] $mean [dict get $targets $tap] \
-            [expr {[dict exists $unreached $tap] ? [dict get $unreached $tap] : 0}]]
+    dict for {tap values} $by_tap {
+        set values [lsort -real $values]
+        set late [lindex $values [expr {int(0.95 * ([llength $values] - 1))}]]
+        dict set offsets $tap [expr {[dict get $targets $tap] - $late}]
+        utl::info FLW 64 [format "top_clock_balance.tcl: tap %s, %d registers from %.1f to %.1f ps, 95%% by %.1f ps, target %.1f ps" \
+            $tap [llength $values] [lindex $values 0] [lindex $values end] $late [dict get $targets $tap]]
     }
     return $offsets
 }
 
-# A chain of buffers ahead of a tap, or ahead of a slice's leaf where the
-# tap's registers are already late
-proc delay_ahead {inst_name count} {
+# Every leaf that is early by more than half a buffer is delayed to its
+# tap's target. The delay goes in as high in the tool's tree as the leaves
+# below agree, because a chain on every leaf needed 1,900 buffers, which the
+# west region could not legalize (run T9's first start). Registers on a tap
+# net itself move with the tap and are left out.
+proc balance_leaves {slice_latency {estimate 1}} {
+    set leaf_delay 18.0
+    set sums {}
+    set paths {}
+    foreach record [register_arrivals $slice_latency $estimate] {
+        lassign $record tap path arrival target
+        if {$path eq {}} {
+            continue
+        }
+        dict lappend sums [lindex $path 0] [expr {$target - $arrival}]
+        dict set paths [lindex $path 0] $path
+    }
+
+    # Earliest leaf below each cell of the tree
+    set least {}
+    dict for {leaf values} $sums {
+        set offset [expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+        foreach node [dict get $paths $leaf] {
+            if {![dict exists $least $node] || $offset < [dict get $least $node]} {
+                dict set least $node $offset
+            }
+        }
+    }
+
+    # From the top of each tree down, each cell takes what its earliest
+    # leaf still lacks
+    set applied {}
+    set buffers 0
+    set cells 0
+    dict for {leaf path} $paths {
+        set above 0.0
+        foreach node [lreverse $path] {
+            if {![dict exists $applied $node]} {
+                set count [expr {int(round(([dict get $least $node] - $above) / $leaf_delay))}]
+                if {$count > 0} {
+                    delay_ahead $node $count BUFx4f_ASAP7_75t_L clk_leaf_balance
+                    incr buffers $count
+                    incr cells
+                } else {
+                    set count 0
+                }
+                dict set applied $node [expr {$above + $count * $leaf_delay}]
+            }
+            set above [dict get $applied $node]
+        }
+    }
+    utl::info FLW 62 "top_clock_balance.tcl: [dict size $paths] leaves, $cells cells of their trees delayed by $buffers buffers"
+}
+
+# A chain of buffers ahead of a tap, of a slice's leaf where the tap's
+# registers are already late, or of a leaf of the tool's tree
+proc delay_ahead {inst_name count {master_name BUFx12f_ASAP7_75t_L} {prefix ""}} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster $master_name]
     set inst [$block findInst $inst_name]
+    if {$prefix eq ""} {
+        set prefix $inst_name
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+        utl::warn FLW 61 "top_clock_procs.tcl: $inst_name has no clock input to delay"
+        return
+    }
     lassign [$inst getLocation] x y
     for {set step 0} {$step < $count} {incr step} {
-        set input [$inst findITerm A]
         set net [$input getNet]
         $input disconnect
-        set name ${inst_name}_delay_[incr ::delay_buffers]
+        set name ${prefix}_delay_[incr ::delay_buffers]
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED

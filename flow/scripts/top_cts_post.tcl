@@ -1,7 +1,8 @@
 # vyatka_cce, after the tool's clock tree
 
-source [file join [file dirname [info script]] top_clock_balance.tcl]
 source [file join [file dirname [info script]] top_repair_procs.tcl]
+buffer_far_lockups 25
+source [file join [file dirname [info script]] top_clock_balance.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(CCE_SDC_FILE)

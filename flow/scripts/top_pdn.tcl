@@ -19,8 +19,12 @@ add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -of
 # straps. With one 1.6 um M9 strap a rail at each bump column and M8 every
 # 20 um, run T7 dropped 3.3% against the top's 2.0%.
 # Each rail now has four M9 straps under its bump column, all of them under
-# the 16 um pad, and an M8 strap every 10 um.
-add_pdn_stripe -grid strip -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+# the 16 um pad.
+# Run T8's drop at a slice grew with the distance from the slice's middle
+# to the nearest bump column of the rail (8.9 mV at no distance, 14.8 mV
+# at 24 um), which is the M8 run between them. Each rail has a 1.9 um M8 strap every 6 um,
+# twice T8's copper: 1.1 um apart, since M8 wants 1 um beside long edges.
+add_pdn_stripe -grid strip -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0
 # pdngen drops every other strap where they stand 1.6 um apart, so the
 # gap is 2.4 um.
 foreach offset {7.7 11.7 15.7 19.7} {

@@ -27,3 +27,47 @@ proc repair_shift_hold {margin} {
     read_sdc $::env(CCE_SDC_FILE)
     unset_case_analysis [get_ports scan_en]
 }
+
+# A lockup latch stands beside the flop that it feeds and takes the clock of
+# the flop before it, which can be far away: run T8's scan_lockup_66_11 hung
+# 50 um from its fabric clock leaf and read 63.9 ps of clock slew against
+# 60. Such a latch gets a clock buffer beside it.
+proc buffer_far_lockups {distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_* [$inst getName]]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        set net [$clock getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $distance * $dbu} {
+            continue
+        }
+        set name [$inst getName]_clock
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $clock disconnect
+        [$buffer findITerm A] connect $net
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        $clock connect $output
+        incr count
+    }
+    utl::info FLW 71 "top_repair_procs.tcl: $count lockup latches more than $distance um from their clock leaf buffered"
+}
