@@ -747,15 +747,19 @@ builds the trees below the taps, below each clock gate, and for ``hclk`` and
 The slices' registers sit behind their ``clk`` pin by the slice's own insertion
 delay, taken from its timing view as the mean of its earliest and latest
 register (about 275 ps at the slow corner). After the tool's trees are built,
-each tap is delayed by a chain of buffers until 95% of its registers are
-clocked no later than the slice's registers in its column, at the slow
-corner. Below a tap the tool balances a gated branch only coarsely against a
-free-running one: in run T8 the gated registers of the west region came
-about 120 ps after the free-running ones, and the port registers of the
-coalescer missed the port-skew limit by 61 ps. So every leaf of the tool's
-trees that is still early is delayed to the same target, by chains of
-``BUFx4f`` put in as high in its tree as the leaves below agree. Every
-tap shares the trunk and tree with the slices, so the top's registers and the
+each tap is delayed by a chain of buffers until the mean arrival at its
+registers equals that of the slice in its column, at the slow corner. Below a
+tap the tool balances a gated branch only coarsely against a free-running
+one: in run T8 the free-running registers of the west region came about
+120 ps before the gated ones, and the coalescer's free-running port
+registers missed the port-skew limit by 61 ps. So each leaf of the tool's
+trees that drives a port register (a register at the end of a path from an
+input or at the start of a path to an output) and is still early is delayed
+to the same target, by a chain of buffers put in as high in its tree as the
+leaves below agree. Balancing every leaf this way needed hundreds of chains,
+whose derates cost the scan paths between them their hold slack, and the
+hold buffers that followed congested the west region (run T9's first
+starts). Every tap shares the trunk and tree with the slices, so the top's registers and the
 slices' registers differ only below a leaf, where both are cell delays that
 track across corners. The target is 30 ps of skew between any slice's
 registers and the top's registers that exchange data with it, measured by the
@@ -770,7 +774,7 @@ stage it is done on a global route of its own, and after the last global
 route the new buffers are routed incrementally. Every leaf is delayed to the
 latest slice pin, and to later still where a tap's registers are later than
 their slice's, then each tap is delayed to its target, and then each early
-leaf. The ECO stage does the same on extracted parasitics.
+port-register leaf. The ECO stage does the same on extracted parasitics.
 
 A lockup latch stands beside the flop that it feeds and takes the clock of
 the flop before it, which can be some way off. A latch more than 25 um from

@@ -24,8 +24,8 @@ proc slice_pin_arrivals {} {
 }
 
 # Every core clock register below a tap: its tap, the cells between the tap
-# and its clock pin (its leaf first), its arrival and the arrival of the
-# slices' registers in its column. Placement estimates unless the caller has read
+# and its clock pin (its leaf first), its arrival, the arrival of the
+# slices' registers in its column and its clock pin. Placement estimates unless the caller has read
 # parasitics.
 proc register_arrivals {slice_latency {estimate 1}} {
     if {$estimate} {
@@ -76,7 +76,7 @@ proc register_arrivals {slice_latency {estimate 1}} {
             dict incr unreached $tap
             continue
         }
-        lappend records [list $tap $path $arrival [dict get $targets $tap]]
+        lappend records [list $tap $path $arrival [dict get $targets $tap] [get_full_name $pin]]
     }
     dict for {tap count} $unreached {
         utl::info FLW 63 "top_clock_balance.tcl: tap $tap, $count registers without an arrival"
@@ -84,11 +84,7 @@ proc register_arrivals {slice_latency {estimate 1}} {
     return $records
 }
 
-# Offset of each tap from its target. A tap is judged by the arrival that
-# 95% of its registers reach, not by their mean: the gated registers come
-# up to 120 ps after the free-running ones on the same tap (run T8), and
-# the leaves are balanced to the tap's target afterwards, which a mean
-# would then read as late.
+# Offset of each tap from its target, by the mean of its registers
 proc arrivals {slice_latency {estimate 1}} {
     set by_tap {}
     foreach record [register_arrivals $slice_latency $estimate] {
@@ -98,27 +94,48 @@ proc arrivals {slice_latency {estimate 1}} {
     }
     set offsets {}
     dict for {tap values} $by_tap {
-        set values [lsort -real $values]
-        set late [lindex $values [expr {int(0.95 * ([llength $values] - 1))}]]
-        dict set offsets $tap [expr {[dict get $targets $tap] - $late}]
-        utl::info FLW 64 [format "top_clock_balance.tcl: tap %s, %d registers from %.1f to %.1f ps, 95%% by %.1f ps, target %.1f ps" \
-            $tap [llength $values] [lindex $values 0] [lindex $values end] $late [dict get $targets $tap]]
+        set mean [expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+        dict set offsets $tap [expr {[dict get $targets $tap] - $mean}]
+        utl::info FLW 64 [format "top_clock_balance.tcl: tap %s, %d registers from %.1f to %.1f ps, mean %.1f ps, target %.1f ps" \
+            $tap [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean [dict get $targets $tap]]
     }
     return $offsets
 }
 
-# Every leaf that is early by more than half a buffer is delayed to its
-# tap's target. The delay goes in as high in the tool's tree as the leaves
-# below agree, because a chain on every leaf needed 1,900 buffers, which the
-# west region could not legalize (run T9's first start). Registers on a tap
-# net itself move with the tap and are left out.
+# Registers at the end of a path from an input port or at the start of a
+# path to an output port, by clock pin
+proc port_registers {} {
+    set pins {}
+    foreach path [find_timing_paths -from [all_inputs] -group_path_count 1000000 -endpoint_path_count 1] {
+        set cell [get_cells -of_objects [get_property $path endpoint]]
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                dict set pins [get_full_name $pin] 1
+            }
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1] {
+        dict set pins [get_full_name [get_property $path startpoint]] 1
+    }
+    return $pins
+}
+
+# Every leaf of a port register that is early by more than half a buffer
+# is delayed to its tap's target. Sign-off holds the port registers within
+# 50 ps of the mean arrival, and run T8's free-running port registers of the
+# coalescer were 111 ps early. Balancing every leaf instead congested the
+# west region's global route with the hold buffers that followed (run T9's
+# first starts). The delay goes in as high in the tool's tree as the leaves
+# below agree. Registers on a tap net itself move with the tap and are left
+# out.
 proc balance_leaves {slice_latency {estimate 1}} {
-    set leaf_delay 18.0
+    set leaf_delay 17.0
     set sums {}
     set paths {}
+    set ports [port_registers]
     foreach record [register_arrivals $slice_latency $estimate] {
-        lassign $record tap path arrival target
-        if {$path eq {}} {
+        lassign $record tap path arrival target pin
+        if {$path eq {} || ![dict exists $ports $pin]} {
             continue
         }
         dict lappend sums [lindex $path 0] [expr {$target - $arrival}]
@@ -139,49 +156,83 @@ proc balance_leaves {slice_latency {estimate 1}} {
     # From the top of each tree down, each cell takes what its earliest
     # leaf still lacks
     set applied {}
-    set buffers 0
-    set cells 0
+    set counts {}
     dict for {leaf path} $paths {
         set above 0.0
         foreach node [lreverse $path] {
             if {![dict exists $applied $node]} {
-                set count [expr {int(round(([dict get $least $node] - $above) / $leaf_delay))}]
-                if {$count > 0} {
-                    delay_ahead $node $count BUFx4f_ASAP7_75t_L clk_leaf_balance
-                    incr buffers $count
-                    incr cells
-                } else {
-                    set count 0
-                }
+                set count [expr {max(0, int(round(([dict get $least $node] - $above) / $leaf_delay)))}]
+                dict set counts $node $count
                 dict set applied $node [expr {$above + $count * $leaf_delay}]
             }
             set above [dict get $applied $node]
         }
     }
-    utl::info FLW 62 "top_clock_balance.tcl: [dict size $paths] leaves, $cells cells of their trees delayed by $buffers buffers"
+
+    # Cells on one net that need the same delay share one chain, which
+    # keeps it on their common clock path. With a chain for each cell, the
+    # 5% derates on the chains cost the scan paths between them their hold
+    # slack, and hold repair put 500 buffers on them (run T9's second start).
+    # A shared chain of BUFx4f was 60 ps slower than planned (third start),
+    # so the chains are of the taps' BUFx12f, at the middle of their loads.
+    set groups {}
+    dict for {node count} $counts {
+        if {$count > 0} {
+            set net [[clock_input [[ord::get_db_block] findInst $node]] getNet]
+            dict lappend groups [list [$net getName] $count] $node
+        }
+    }
+    set buffers 0
+    set cells 0
+    dict for {key nodes} $groups {
+        delay_ahead $nodes [lindex $key 1] BUFx12f_ASAP7_75t_L clk_leaf_balance
+        incr buffers [lindex $key 1]
+        incr cells [llength $nodes]
+    }
+    utl::info FLW 62 "top_clock_balance.tcl: [dict size $ports] port registers on [dict size $paths] leaves, $cells cells of their trees delayed by $buffers buffers in [dict size $groups] chains"
 }
 
-# A chain of buffers ahead of a tap, of a slice's leaf where the tap's
-# registers are already late, or of a leaf of the tool's tree
-proc delay_ahead {inst_name count {master_name BUFx12f_ASAP7_75t_L} {prefix ""}} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    set inst [$block findInst $inst_name]
-    if {$prefix eq ""} {
-        set prefix $inst_name
-    }
+# Clock input of a tree cell
+proc clock_input {inst} {
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
         set input [$inst findITerm CLK]
     }
-    if {$input eq "NULL"} {
-        utl::warn FLW 61 "top_clock_procs.tcl: $inst_name has no clock input to delay"
+    return $input
+}
+
+# A chain of buffers ahead of a tap, of a slice's leaf where the tap's
+# registers are already late, or of cells of the tool's tree whose clock
+# inputs share a net
+proc delay_ahead {inst_names count {master_name BUFx12f_ASAP7_75t_L} {prefix ""}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set inputs {}
+    foreach inst_name $inst_names {
+        set input [clock_input [$block findInst $inst_name]]
+        if {$input eq "NULL"} {
+            utl::warn FLW 61 "top_clock_procs.tcl: $inst_name has no clock input to delay"
+            continue
+        }
+        lappend inputs $input
+    }
+    if {$inputs eq {}} {
         return
     }
-    lassign [$inst getLocation] x y
+    if {$prefix eq ""} {
+        set prefix [lindex $inst_names 0]
+    }
+    set x 0
+    set y 0
+    foreach input $inputs {
+        lassign [[$input getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    set x [expr {$x / [llength $inputs]}]
+    set y [expr {$y / [llength $inputs]}]
     for {set step 0} {$step < $count} {incr step} {
-        set net [$input getNet]
-        $input disconnect
+        set net [[lindex $inputs 0] getNet]
         set name ${prefix}_delay_[incr ::delay_buffers]
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation $x $y
@@ -190,6 +241,9 @@ proc delay_ahead {inst_name count {master_name BUFx12f_ASAP7_75t_L} {prefix ""}}
         set output [odb::dbNet_create $block ${name}_out]
         $output setSigType CLOCK
         [$buffer findITerm Y] connect $output
-        $input connect $output
+        foreach input $inputs {
+            $input disconnect
+            $input connect $output
+        }
     }
 }
