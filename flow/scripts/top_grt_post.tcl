@@ -51,7 +51,12 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# Run T9's reroute still had 15 overflows in 9 gcells of the south-west
+# corner after the flow's 30 congestion iterations, and its congestion
+# reports were shrinking (38 kB after 5 iterations, 9 kB after 30), so this
+# route gets 60.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt \
+    -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 estimate_parasitics -global_routing
 set pins [slice_pin_arrivals]
 utl::info FLW 70 [format "top_grt_post.tcl: after routing again, slice clk pins from %.1f to %.1f ps" \
