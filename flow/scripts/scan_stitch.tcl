@@ -49,7 +49,8 @@ proc column_chains {flops count} {
 # on the top's core clock, the slice span (or the west region) whose tap it
 # hangs on. Gated branches of one root are balanced by the tree and need no
 # lockup, and the fabric clock and TCK have one tree each.
-proc clock_root {net} {
+# Returns the root's name and the cell whose clock input is on the root.
+proc clock_root_sink {net sink} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
@@ -60,17 +61,39 @@ proc clock_root {net} {
         } else {
             break
         }
+        set sink $inst
     }
-    return [$net getName]
+    return [list [$net getName] $sink]
 }
 
+proc clock_root {net} {
+    return [lindex [clock_root_sink $net NULL] 0]
+}
+
+# A flop behind a clock gate hangs on the gate's tap, so the region is the
+# gate's (run T8 had 685 changes of tap inside the top's chains that the
+# flops' own places did not show). The region is kept on the cell as the
+# property scan_region, and top_clock_tree.tcl puts the cell on that tap,
+# since legalization can move it across a region's edge afterwards.
 proc clock_branch {inst x} {
-    set branch [clock_root [[$inst findITerm CLK] getNet]]
+    lassign [clock_root_sink [[$inst findITerm CLK] getNet] $inst] branch sink
     if {[info exists ::env(SCAN_REGION_PITCH)] && $branch eq $::env(SCAN_PORT_CLOCK)} {
-        set region [expr {int(floor(($x - $::env(SCAN_WEST_EDGE)) / $::env(SCAN_REGION_PITCH)))}]
-        append branch "@[expr {max($region, -1)}]"
+        set region [region_of $sink]
+        append branch "@$region"
     }
     return $branch
+}
+
+proc region_of {inst} {
+    set property [odb::dbIntProperty_find $inst scan_region]
+    if {$property ne "NULL"} {
+        return [$property getValue]
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set region [expr {max(-1, int(floor(($x - $::env(SCAN_WEST_EDGE)) / $::env(SCAN_REGION_PITCH))))}]
+    odb::dbIntProperty_create $inst scan_region $region
+    return $region
 }
 
 # Loop order: out along the south band on every other flop by x and back on
@@ -227,6 +250,10 @@ proc add_lockup {flop name master place} {
     set latch [odb::dbInst_create $block $master $name]
     [$latch findITerm D] connect [net_of [$flop findITerm QN]]
     [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    if {[info exists ::env(SCAN_REGION_PITCH)]} {
+        set sink [lindex [clock_root_sink [[$flop findITerm CLK] getNet] $flop] 1]
+        odb::dbIntProperty_create $latch scan_region [region_of $sink]
+    }
     set location [$place getLocation]
     $latch setLocation [lindex $location 0] [lindex $location 1]
     $latch setPlacementStatus PLACED

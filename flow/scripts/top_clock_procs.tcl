@@ -130,6 +130,12 @@ proc port_registers {} {
 # out.
 proc balance_leaves {slice_latency {estimate 1}} {
     set leaf_delay 17.0
+
+    # The leaves go 25 ps ahead of the target, inside the 50 ps window. At
+    # the target itself the inputs that these registers capture lost their
+    # hold margin: run T9's meta_ready took 254 ps of hold buffers at the
+    # tree stage, then missed setup into a clock gate's enable by 230 ps.
+    set lead 25.0
     set sums {}
     set paths {}
     set ports [port_registers]
@@ -138,7 +144,7 @@ proc balance_leaves {slice_latency {estimate 1}} {
         if {$path eq {} || ![dict exists $ports $pin]} {
             continue
         }
-        dict lappend sums [lindex $path 0] [expr {$target - $arrival}]
+        dict lappend sums [lindex $path 0] [expr {$target - $lead - $arrival}]
         dict set paths [lindex $path 0] $path
     }
 

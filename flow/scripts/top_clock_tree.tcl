@@ -105,9 +105,18 @@ set trunk_net [clock_run clk_trunk $port_x $middle $::trunk_y $root_net]
 clock_branch clk_tree $middle {0 1 2 3 4 5 6 7} $trunk_net
 
 # Each register goes to the tap of its column: the west tap inside the
-# shared region, else the nearest slice's
+# shared region, else the nearest slice's. A cell that the scan stitch
+# placed in a region (scan_region) goes to that region's tap, so that its
+# chain's lockup latches stand where the taps change.
 foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
+    set inst [$iterm getInst]
+    set region [odb::dbIntProperty_find $inst scan_region]
+    if {$region ne "NULL"} {
+        set index [$region getValue]
+        $iterm connect [$::block findNet clk_tap_[expr {$index < 0 ? "west" : $index}]_out]
+        continue
+    }
+    lassign [$inst getLocation] x y
     set x [expr {double($x) / $::dbu}]
     set tap west
     if {$x > $west_region} {
