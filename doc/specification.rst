@@ -462,7 +462,10 @@ before its ``scan_out`` pin, because the next element is outside the slice, on
 the top's clock tree. A top chain has a lockup latch wherever it passes from one
 clock branch to another, including the passage from ``hclk`` flops to ``clk``
 flops. A branch is a clock's root, and for the core clock also the tap (slice
-column or west region) that a flop hangs on.
+column or west region) that a flop hangs on. A flop behind a clock gate hangs
+on its gate's tap. The stitch runs before the tree is built, so it chooses
+each region from the place of the gate (or of the free-running flop) and
+keeps it on that cell, and the tree hangs the cell on that region's tap.
 
 No lockup latch follows a synchronizer's first stage, since the latch would
 be a second reader of a node that may be metastable. Within each run of flops
@@ -755,8 +758,10 @@ one: in run T8 the free-running registers of the west region came about
 registers missed the port-skew limit by 61 ps. So each leaf of the tool's
 trees that drives a port register (a register at the end of a path from an
 input or at the start of a path to an output) and is still early is delayed
-to the same target, by a chain of buffers put in as high in its tree as the
-leaves below agree. Balancing every leaf this way needed hundreds of chains,
+to 25 ps before the same target, by a chain of buffers put in as high in its
+tree as the leaves below agree. The 25 ps keep the port registers inside
+the 50 ps port-skew window while leaving hold margin on the inputs that they
+capture. Balancing every leaf this way needed hundreds of chains,
 whose derates cost the scan paths between them their hold slack, and the
 hold buffers that followed congested the west region (run T9's first
 starts). Every tap shares the trunk and tree with the slices, so the top's registers and the

@@ -181,7 +181,7 @@ are given once global and detailed routing exist.
      - `top-eco <top-eco.rst>`_
    * - T8
      - strip on S7's views, grid, bump fingers, clock balance on real wires
-     - detailed route; the ECO stopped on GRT-0703, then on a fault of its router call
+     - detailed route; a partial sign-off run on the routed database finished without the ECO
      - -144.2 (global route, after the last balance); -119.7 signed off without the ECO
      - -1,578 (signed off without the ECO)
      - +1.5 (global route); +2.3 signed off, every mode
@@ -189,6 +189,26 @@ are given once global and detailed routing exist.
      - 0 after detailed routing
      - 3,717 scan flops, 62 lockups; slice pins 785.6 to 799.0 ps on global-route parasitics
      - `top-t8 <top-t8.rst>`_
+   * - T8e
+     - T8 after its ECO stage (``eco.tcl`` of ``c8a1a9d``)
+     - final, ``signoff run --record`` in full: SIGNOFF FAIL
+     - -127.9
+     - -1,878
+     - -1.7 (fast, inside a bus stage)
+     - 
+     - 1,007 after the ECO's 64th router iteration; drc passes on 452 of 2,260 windows
+     - port skew 110.2 ps; IR 2.115%; power 385.9 mW
+     - `top-t8 <top-t8.rst>`_
+   * - T9
+     - port-register leaves balanced, shift hold pass on every clock, lockup clock buffers, M8 every 6 um (commit ``88561ba``)
+     - global-route stage, stopped on GRT-0116 (reroute after repair)
+     - -6.9 (global route, after repair)
+     - 
+     - 
+     - 12 after 60 congestion iterations
+     - 
+     - tree stage: 87 delay buffers and 11 on port-register leaves; hold buffers 4,348 and 34 (T8: 4,501 and 791)
+     - `top-t9 <top-t9.rst>`_
 
 The pictures ``cce_slice_placed.png`` (run S4, placed), ``cce_slice_routed.png``
 (run S7, final, fill included), ``vyatka_cce_placed.png`` (run T6, globally

@@ -1,0 +1,148 @@
+Strip run T9: port registers balanced, shift hold on every clock, denser M8
+==========================================================================
+
+Run T9 takes on three of run T8's sign-off misses: port skew (110.2 ps
+against 50), the setup miss on the render-backend inputs (-127.9 ps), and
+IR drop (2.115% against 2.0%). It carries the slice of run S7, as T8 did,
+and starts again from the floorplan, since the grid changed.
+
+What changed from T8
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - T8 finding
+     - cause
+     - change
+   * - 45 of 187 port registers more than 50 ps from the mean arrival,
+       ``u_coalescer/closed[0]`` 111 ps early
+     - each tap is set by the mean of its registers, and below a tap the
+       tool balances gated branches only coarsely against free-running
+       ones: the coalescer's free-running registers came about 120 ps
+       before its gated ones (949 against 1,072 ps on T8's extraction)
+     - each leaf of the tool's trees that drives a port register and is
+       still early is delayed to the tap's target by a chain of buffers,
+       as high in the tree as the leaves below agree, and shared by cells
+       on one net (``balance_leaves`` in ``top_clock_procs.tcl``)
+   * - setup -127.9 ps on ``rb_valid[5]``, behind 160 ps of hold buffers
+     - the tree stage's shift hold pass held ``scan_en`` at 1, so the
+       timer passed no edge through a clock gate: 2,520 registers went
+       unclocked and left the port budgets' mean arrival, and the pass put
+       in 791 hold buffers, the last of them on ``rb_data[111]`` of slice 1
+     - the pass lifts the case on ``scan_en`` and cuts paths from it
+       (``repair_shift_hold``)
+   * - clock slew 64.3 ps at ``scan_lockup_66_11/CLK``
+     - the latch stands 50 um from the fabric clock leaf that clocks it
+     - a lockup latch more than 25 um from its clock leaf gets a clock
+       buffer beside it (``buffer_far_lockups``, 6 latches)
+   * - IR 2.115% (VDD) and 2.085% (VSS)
+     - the drop at a slice grows with the distance from its middle to the
+       nearest bump column of the rail: 8.9 mV at slice 5, 0.3 um off a VDD
+       column, and 14.8 mV at slice 7, 24 um off; that run is on M8
+     - M8 straps of 1.9 um every 6 um per rail, 1.1 um apart (the rule
+       wants 1 um beside a long edge), twice T8's copper
+
+Starts that were stopped
+------------------------
+
+The tree stage was started five times. Each was stopped on a finding in
+its own log.
+
+1. Every early leaf delayed by a chain of its own: 1,946 delay buffers,
+   and legalization failed (DPL-0036) in the west region.
+2. Chains put in as high in each tree as its leaves agree: 371 delay
+   buffers and every tap's registers within -27 to +25 ps of the target,
+   but the tree stage's global route stayed in its congestion iterations
+   for an hour. Its database, routed on its own, had 1,466 overflows in 607
+   gcells, all but 3 of them within 15 um of the south-west corner, where
+   829 hold buffers stood against 625 in T8. In that corner hold repair had
+   put 258 buffers on the scan inputs of the coalescer's code registers (13
+   in T8): with a chain on each of two
+   neighbouring leaves, the 5% derates on both chains take the hold slack
+   of the scan path between them::
+
+       u_coalescer/g_slice[2].g_code[5].value[7]$_DFF_P_/CLK  809.68 (early)
+       u_coalescer/g_slice[3].g_code[5].value[2]$_DFF_P_/CLK  926.51 (late)
+       clock reconvergence pessimism                       -101.01
+
+3. Cells on one net that need the same delay share one chain of
+   ``BUFx4f``: the shared chains came out 60 ps slower than planned
+   (tap 0's registers at 95% by 972 ps against a target of 921).
+4. Shared chains of ``BUFx12f`` at the middle of their loads: 203 delay
+   buffers and the taps within 12 ps, but the global route congested the
+   same corner again.
+5. Only the leaves of port registers (found as the ends of paths from the
+   inputs and the starts of paths to the outputs): 7 leaves, 11 buffers.
+   The tree stage took 6 minutes and its route converged.
+
+The run
+-------
+
+The fifth start's tree stage, against T8's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - T8
+     - T9
+   * - delay buffers of the balance
+     - 75
+     - 87, and 11 on port-register leaves
+   * - hold buffers, flow mode and shift
+     - 4,501 and 791
+     - 4,348 and 34
+   * - worst slack on estimates, setup and hold
+     - -129.5 and -20.0 ps
+     - -231.7 and -29.5 ps
+
+The setup miss at the end of the tree stage is new: ``meta_ready`` into
+the enable of a coalescer clock gate, through 254 ps of hold buffers. The
+free-running port registers that ``meta_ready`` reaches are now clocked
+with the slices, 120 ps later than in T8, so its hold repair delays the
+input, and the clock gate's own clock pin stands about 210 ps before the
+mean arrival::
+
+    500.0 1736.3 v input external delay
+    hold8893/Y (HB4xp67_ASAP7_75t_R)     108.2 1847.7
+    hold5274/Y (BUFx4_ASAP7_75t_SL)       32.7 1880.5
+    hold8894/Y (HB4xp67_ASAP7_75t_R)     113.4 1993.9
+    ...
+    u_coalescer/g_slice[6].u_held_gate/u_icg/ENA  2173.8
+    slack (VIOLATED)                    -229.7
+
+The global-route stage repaired setup from -244.8 to -6.9 ps on its
+estimates (T8: -138.2 to +0.4 ps), but its reroute after the repairs ended
+at 15 overflows in 9 gcells of the south-west corner after its 30
+congestion iterations, and the stage stopped::
+
+    Total          7259012        517288            7.13%             3 /  1 / 15
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Its congestion reports were still shrinking (38 kB after 5 iterations,
+9 kB after 30), so the reroute was given 60 iterations. It ended at 12
+overflows and the stage stopped again::
+
+    Total          7259012        530575            7.31%             2 /  1 / 12
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+T9 was stopped there. Its flow is that of commit ``88561ba``.
+
+Found on T8's final database since
+----------------------------------
+
+``check_floorplan.py`` on T8's final database found 685 changes of core
+clock tap inside the top's chains without a lockup latch. The stitch placed
+each flop in the region of its own place, while the tree hangs a flop behind
+a clock gate on the tap of its gate, which can stand in the next region. The
+stitch now takes the region of the gate (or of the free-running flop),
+keeps it on that cell, and the tree follows it.
+
+Run T9b
+-------
+
+T9b starts again from the placement with that stitch, and with the port
+registers' leaves balanced 25 ps ahead of their target instead of on it,
+which leaves hold margin on ``meta_ready`` and the other inputs that they
+capture. Its figures follow below when it has them.

@@ -10,7 +10,7 @@ every tile's size code onto one port. An AHB-Lite register block, an IEEE
 shared logic. The target is ASAP7 at 1.0 GHz at the slow corner, with full
 scan. The slice is hardened once and placed eight times in one row.
 
-![Routed strip, run T8 (routed database without the ECO): eight slices east of the shared logic, with the M7 to M9 grid](runs/vyatka_cce_routed_t8.png)
+![Routed strip, run T8: eight slices east of the shared logic, with the M7 to M9 grid](runs/vyatka_cce_routed_t8.png)
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, the review of its plan in `doc/design_review.rst` and
@@ -24,55 +24,54 @@ The design is **not signed off**.
   in every mode and corner (+22.3 ps setup, +17.5 ps hold), clocks,
   electrical, DRC and LVS. The one miss is IR drop, 0.449% against the
   specification's 0.4% share of the slice, at the staging macros' pins.
-  `make signoff-slice SIGNOFF_ARGS=--record` ran it again in full at commit
-  `cdd5819` with the same figures, which `runs/signoff.csv` holds.
-- The strip's last full sign-off run is still that of run T7, which carried
-  the slice of run S6. Its misses led to run T8, the first strip built on
-  the views of the slice that it carries: denser M8 and M9 straps with the
-  bump pads drawn as strap-width fingers, the clock tree balanced again on
-  each stage's real wires, `test_mode` slew and scan-shift hold repaired in
-  the flow, port buffers on `scan_out`, no lockup latch after a
-  synchroniser's first stage, and an ECO stage that retries the router
-  (`runs/top-t8.rst`). T8 routed with no violation after six stopped starts.
-  Its ECO stage stopped twice on faults of our own script (fixed at this
-  commit). The third attempt repaired setup to -8.4 ps on estimates and its
-  detailed route passed the first iteration without DRT-1231, but it was
-  still routing when this commit was made, so make's final database of T8
-  and its full sign-off run do not exist yet.
-- A copy of T8's routed database, finished by hand without the ECO, went
-  through part of sign-off: hold is met in every mode (worst +2.3 ps),
-  crossings and routing pass, IR falls from 3.35% to 2.115% (limit 2.0%),
-  and setup misses by 119.7 ps on the render-backend inputs into the slices,
-  with port skew still at 111.5 ps. These rows stand in `signoff/pending`.
+  `make signoff-slice SIGNOFF_ARGS=--record` ran it in full at commit
+  `cdd5819`, and `runs/signoff.csv` holds its figures.
+- The strip (run T8, on the views of S7) has a full sign-off run of make's
+  final database, recorded in `runs/signoff.csv`: SIGNOFF FAIL, 21 checks
+  pass, crossings, DRC and LVS among them. Open are setup (-127.9 ps on
+  `rb_valid[5]` into slice 5), hold (-1.7 ps at the fast corner inside one
+  bus stage), port skew (110.2 ps against 50), clock slew at one lockup
+  latch (64.3 ps against 60), 16 slew pins and IR drop (2.115% against the
+  top's 2.0%). T8's ECO stage made setup 8 ps worse and hold 4 ps worse
+  than the routed database without it, and its own route ended at 1,007
+  violations; the ECO stage now keeps the routed database in that case.
+- The project's own checks ran on T8's final netlists (see the table and
+  `signoff/pending`).
+- Run T9 (`runs/top-t9.rst`) changes the top's clock balance, the shift
+  hold pass, the lockup clocks and the M8 straps against T8's misses. Its
+  global-route stage stopped twice on congestion in the south-west corner
+  (15 and then 12 overflows after the reroute that follows repair). Run
+  T9b starts again from placement with a fixed scan stitch and the port
+  registers balanced 25 ps ahead of their target.
 
 Figures come from the RTL of commit `770c66d`, which is frozen. Run S7 is
 the slice's flow of commit `19f5cc5` (its ECO stage found nothing to
-repair); run T7 is the strip's flow of commit `d23fc33`, which had no ECO
-stage yet, on the views of S6; run T8 was routed by the flow of commit
-`ef18d75` on the views of S7, and its ECO's third attempt runs the ECO
-script of commit `c8a1a9d`. Each figure names its run, and
-`runs/runs.rst` lists the runs.
+repair). Run T8 was routed by the flow of commit `ef18d75` on the views of
+S7, and its ECO and final stages ran the scripts of commit `c8a1a9d`. Run T9
+ran the flow of commit `88561ba` and stopped in its global-route stage; run
+T9b runs the flow of commit `be0ed1c`. Each figure names its run, and `runs/runs.rst`
+lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, slice | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | +22.3 ps setup in func and bist, routed and extracted (`signoff run`) | S7 |
 | slice hold | met at slow and fast | +17.5 ps at the fast corner | S7 |
-| core clock, slow corner, strip | 1.0 GHz | -31.8 ps setup (T7, full run); -119.7 ps on `rb_valid[5]` into slice 5 (T8 without the ECO, partial run) | T7, T8 |
-| strip hold | met at slow and fast | -23.0 ps in func and -174.2 ps in shift (T7); met in every mode, worst +2.3 ps (T8 without the ECO, partial run) | T7, T8 |
-| skew across a slice boundary | 30 ps, flat timing | 90 ps at the slow corner (`scripts/flat_timing.sh`); sign-off port skew of the strip 111.7 ps against 50 | T7 with S6 |
+| core clock, slow corner, strip | 1.0 GHz | -127.9 ps setup on `rb_valid[5]` into slice 5, 61 endpoints (full run) | T8 |
+| strip hold | met at slow and fast | -1.7 ps at the fast corner inside one bus stage (2 endpoints); shift met | T8 |
+| skew across a slice boundary | 30 ps, flat timing | 78.8 ps at the slow corner (`scripts/flat_timing.sh`, FAIL); sign-off port skew of the strip 110.2 ps against 50 | T8 with S7 |
 | strip throughput | at least 128 GB/s | 128.02 GB/s | bench test=workload |
 | first-beat latency | at most 20 cycles | 16 cycles | bench test=workload |
 | slice size, `HISTORY_ENTRIES` 8 to 16 | about 27,000 instances | 48,741 cells at 8 entries (1.8 times) | S7 |
-| top's own logic | about 14,000 instances | 10,088 cells after synthesis, 19,564 routed (8,775 repair buffers, most of them hold buffers for TCK) | T7 |
-| SLVT share | at most 28% of the strip | 19.4% (slice 19.6%, top 13.8%), `scripts/check_strip.py` | T7 with S6 |
+| top's own logic | about 14,000 instances | 10,080 cells after synthesis, 19,899 routed, most of the rest hold buffers for TCK | T8 |
+| SLVT share | at most 28% of the strip | 18.9% (slice 19.1%, top 13.8%), `scripts/check_strip.py` | T8 with S7 |
 | slice starting utilization | 54% | 53.7% (die 128.304 x 168.48 um) | S7 |
-| strip outline | about 6:1 | 1,128.2 x 194.48 um, 5.80:1 | T7 |
-| channels between slices | at most 10 um | 8.64 um | T7 |
-| scan chains | 8 per slice, 4 at the top, within 5% | 1,144 to 1,145 flops per slice chain, 929 to 930 at the top; all 68 shift on the final netlists of T7 and S6 | S7, T7 |
-| memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, stuck bits read back with their macro | T7 with S6 |
-| static IR drop | 2.0% top plus 0.4% slice | slice 0.449% (not met); strip 2.115% on VDD, 2.085% on VSS (not met; T7: 3.35%) | S7, T8 without the ECO |
-| static IR drop in scan shift | 2.4% for both levels | 1.48% on VSS (slice 0.18%, top 1.30%), extracted parasitics (`scripts/ir_shift.sh`) | T7 with S6 |
-| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% lines and branches | S7, T7, CI |
+| strip outline | about 6:1 | 1,128.2 x 194.48 um, 5.80:1 | T8 |
+| channels between slices | at most 10 um | 8.6 um | T8 |
+| scan chains | 8 per slice, 4 at the top, within 5% | 1,144 to 1,145 flops per slice chain, 929 to 930 at the top; all 68 shift on the final netlists; 685 changes of clock tap in the top's chains without a lockup latch (`check_floorplan.py`, FAIL) | S7, T8 |
+| memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, stuck bits read back with their macro | T8 with S7 |
+| static IR drop | 2.0% top plus 0.4% slice | slice 0.449% (not met); strip 2.115% on VDD, 2.085% on VSS (not met; T7: 3.35%) | S7, T8 |
+| static IR drop in scan shift | 2.4% for both levels | 1.11% on VSS (slice 0.10%, top 1.02%), extracted parasitics (`scripts/ir_shift.sh`) | T8 with S7 |
+| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% lines and branches | S7, T8, CI |
 
 ## RTL freeze
 
@@ -90,38 +89,40 @@ named in its commit.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The strip's rows
-are run T7's; run T8 carries a fix for each of them that is not yet
-measured by sign-off. In short:
+Every miss stands in `signoff/pending` with its figure. In short:
 
-- Strip timing and clock balance (T7: setup -31.8 ps, hold -23 ps in func
-  and -174 ps in shift, port skew 111.7 ps against 50). In T8 the tree is
-  balanced again on the wires of the tree stage's own global route and of
-  the last global route, which puts the slices' clk pins within 14 ps on
-  global-route parasitics (785.6 to 799.0 ps). The balance moves the
-  arrivals after the global-route stage's repair, so T8 goes into detailed
-  routing at -144 ps of setup on estimates, most of it on the render-backend
-  and `cs_ready` inputs into the slices, whose paths carry hold buffers from
-  the tree stage. The ECO stage must trade them against hold on extracted
-  parasitics. Balancing the top's registers against the sign-off's single
-  mean arrival, rather than tap by tap, is the next change if it cannot.
-- The ECO's detailed route (T7: DRT-1231 three times). The ECO now routes
-  globally in incremental mode and retries the router after removing the
-  wires of the cell that it names; not yet seen on a routed strip.
+- Strip clock balance and port skew (T8: 110.2 ps against 50). The
+  coalescer's free-running port registers sit on leaves of the tool's tree
+  about 120 ps before its gated registers, and each tap is set by its
+  mean. Run T9 delays the early leaves of port registers to the target.
+- Strip setup on the render-backend inputs (T8: -127.9 ps). Their paths
+  carry hold buffers from the tree stage's shift pass, which held
+  `scan_en` at 1, so the timer clocked no register behind a clock gate
+  and the mean arrival that the port budgets count from moved early. T9's
+  pass lifts that case and puts in 34 hold buffers instead of 791. T9's
+  tree stage shows a new miss, `meta_ready` into a coalescer clock gate's
+  enable (-230 ps on estimates, -6.9 ps after the global-route stage's
+  repair).
+- T9's global-route stage: its reroute after repair ended at 15 overflows
+  in 9 gcells of the south-west corner, and at 12 with 60 congestion
+  iterations. T9b balances the port registers 25 ps ahead of their target
+  to take the hold buffers off `meta_ready` and its neighbours.
+- Lockup latches at the top: 685 changes of core clock tap inside the top's
+  chains had none on T8's final database, because the stitch and the tree
+  placed gated flops in different regions. The stitch now decides the
+  region and the tree follows it (T9b, not yet through the tree stage).
 - IR drop. Slice: 0.449% against 0.4%, at the staging macros' M4 supply
-  pins, which take vias only from the M5 straps that cross them; next,
-  finer M5 straps over the macros in the macro grid, which needs a slice run
-  and a strip run after it. Strip (T7: 3.35% against 2.0%): four M9 straps a
-  rail under each bump column and M8 every 10 um in T8.
-- DRC at the strip (T7: 88 M9.W.5 markers at the 16 um bump squares): in T8
-  each pad is drawn as 16 um fingers on the straps below it.
-- Crossings at the strip (T7: synchroniser first stages feeding scan lockup
-  latches): T8's chains have none, by the stitch's own report and by
-  `scripts/check_floorplan.py`, which now also checks a lockup at every
-  change of clock branch.
-- Flat timing of T7 with S6 fails: setup -37.5 ps and hold -35.4 ps across
-  the levels, and 90 ps of port skew across the levels against 30 ps, all
-  from the same clock imbalance. Not yet run on T8.
+  pins, which take vias only from the M5 straps that cross them, and at
+  the north edge between the staging macros (0.401%); next, finer M5 over
+  the macros, which needs a slice run and a strip run after it. Strip
+  (T8: 2.115% against 2.0%): T9 doubles the M8 straps.
+- The ECO stage at the strip: T8's ECO route ended at 1,007 violations
+  (spacing between rails and the coalescer's clock nets) and lost setup;
+  the stage now keeps the routed database when its route is not clean.
+- Flat timing of T8 with S7 fails: setup -158.1 ps at the slow corner
+  (2,084 paths across the levels, worst `rb_valid[5]` into slice 5's input
+  clock gate), hold -1.7 ps at the fast corner (2 endpoints in a bus
+  stage), and 78.8 ps of port skew across the levels against 30.
 - The slice is 1.8 times its planned size with the smallest history
   (`runs/slice-size.rst`).
 - Survivors of the mutants that cannot show at the strip's ports are listed
@@ -147,11 +148,14 @@ project's sign-off. Only SIGNOFF PASS counts as signed off.
     make own-checks         # flat timing, scan and BIST netlist runs, reset run, strip, floorplan, IR in shift
 
 `make signoff` has not yet run from a clean checkout in one go. Its slice
-part (`make signoff-slice`) ran whole on the slice's up-to-date build, and
-run T8 was started through `make final-top`, which takes the strip from its
-floorplan through the ECO stage to GDS. `make handoff` has not run either;
-its commands wrote the strip's abstract and slow timing model from run T7 by
-hand.
+part (`make signoff-slice`) ran whole on the slice's up-to-date build. For
+run T8, `make final-top` took the strip from its floorplan through the ECO
+stage to GDS, and `make signoff-top SIGNOFF_ARGS=--record` ran the full
+sign-off on it. The own checks then ran one by one on T8's final
+databases (`make -o` on the final GDS files, because `eco.tcl` had changed
+after T8's ECO and make would have run that stage again). `make handoff`
+has not run; its commands wrote the strip's abstract and slow timing model
+from run T7 by hand.
 
 The test command is `bash .ci/run`. It took 19.6 minutes on a clean clone
 with an empty HOME and four threads at commit `7ed2b9b`, beside the strip's
