@@ -118,11 +118,22 @@ proc loop_chains {flops count west_edge port_clock} {
     set band {}
     set region_port {}
     set region_other {}
+    # A flop on the port clock belongs to the region of its clock gate,
+    # which can differ from its own near a region's edge. The band is
+    # ordered by region, then by place, so that each region is one run:
+    # ordered by place alone, run T9b's first start needed 737 lockup
+    # latches and could not legalize them.
     foreach flop $flops {
         lassign $flop inst x y
-        if {$x >= $west_edge} {
-            lappend band $flop
-        } elseif {[clock_root [[$inst findITerm CLK] getNet]] eq $port_clock} {
+        lassign [clock_root_sink [[$inst findITerm CLK] getNet] $inst] root sink
+        if {$root eq $port_clock && [info exists ::env(SCAN_REGION_PITCH)]} {
+            set region [region_of $sink]
+        } else {
+            set region [expr {$x >= $west_edge ? 0 : -1}]
+        }
+        if {$region >= 0} {
+            lappend band [list {*}$flop $region]
+        } elseif {$root eq $port_clock} {
             lappend region_port $flop
         } else {
             lappend region_other $flop
@@ -131,7 +142,8 @@ proc loop_chains {flops count west_edge port_clock} {
     set outbound {}
     set inbound {}
     set index 0
-    foreach flop [lsort -real -index 1 $band] {
+    foreach flop [lsort -integer -index 3 [lsort -real -index 1 $band]] {
+        set flop [lrange $flop 0 2]
         if {$index % 2} {
             set inbound [linsert $inbound 0 $flop]
         } else {
