@@ -89,7 +89,7 @@ The fifth start's tree stage, against T8's:
      - T9
    * - delay buffers of the balance
      - 75
-     - 87, and 11 on port-register leaves
+     - 87, 11 of them on port-register leaves
    * - hold buffers, flow mode and shift
      - 4,501 and 791
      - 4,348 and 34
@@ -145,4 +145,48 @@ Run T9b
 T9b starts again from the placement with that stitch, and with the port
 registers' leaves balanced 25 ps ahead of their target instead of on it,
 which leaves hold margin on ``meta_ready`` and the other inputs that they
-capture. Its figures follow below when it has them.
+capture.
+
+Its first start stitched 737 lockup latches (T8: 62), because the loop of
+the top's chains ran through the band by place alone and so changed region
+at every gated flop whose gate stood across a region's edge; the tree
+stage could not legalize them (DPL-0036). The loop now takes the band
+region by region (commit ``f435bc1``), and the second start stitched 62.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T8
+     - T9
+     - T9b
+   * - lockup latches, and those given a clock buffer
+     - 62, none
+     - 62, 6
+     - 62, 46
+   * - tree stage: delay buffers, hold buffers (flow mode and shift)
+     - 75; 4,501 and 791
+     - 87; 4,348 and 34
+     - 70; 4,194 and 563
+   * - tree stage: worst slack on estimates, setup and hold
+     - -129.5 and -20.0 ps
+     - -231.7 and -29.5 ps
+     - -111.9 and +4.7 ps
+   * - global-route stage: setup after repair
+     - +0.4 ps
+     - -6.9 ps
+     - -9.8 ps
+   * - reroute after repair
+     - converged
+     - 15, then 12 overflows
+     - converged
+   * - after the last balance: slice clk pins, worst setup and hold
+     - 785.6 to 799.0 ps, -144.2 and +1.5 ps
+     -
+     - 771.6 to 785.1 ps, -131.6 and +7.9 ps
+
+The global-route stage's hold passes put 161 and then 123 buffers on the
+render-backend inputs, the last on ``rb_data[85]`` and ``rb_data[37]`` of
+slice 1, so those inputs still take hold buffers on the flow's estimates.
+The shift pass of the tree stage put in 563 buffers, against 34 in T9; its
+paths were not read. T9b's detailed route was started on 14 threads.
