@@ -189,4 +189,88 @@ The global-route stage's hold passes put 161 and then 123 buffers on the
 render-backend inputs, the last on ``rb_data[85]`` and ``rb_data[37]`` of
 slice 1, so those inputs still take hold buffers on the flow's estimates.
 The shift pass of the tree stage put in 563 buffers, against 34 in T9; its
-paths were not read. T9b's detailed route was started on 14 threads.
+paths were not read.
+
+Detailed routing converged to no violation in 56 min on 14 threads (17.9
+GB)::
+
+    [INFO DRT-0199]   Number of violations = 9412.
+    [INFO DRT-0199]   Number of violations = 1923.
+    ...
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 0.
+
+T9b's routed database was finished without the ECO stage, by the flow's
+final stage in a folder of its own (``do-finish do-gds``), and went through
+part of sign-off (``--only slack,clocks,electrical,crossings,power,ir,routing``
+with a copy of the configuration that names that folder's files). DRC, LVS
+and the other checks were not run on it, and make's ECO stage has not run
+on T9b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T8 after the ECO (full run)
+     - T9b without the ECO (partial run)
+   * - setup, func and bist, slow
+     - -127.9 ps, ``rb_valid[5]``, 61 endpoints
+     - -133.4 ps, ``rb_valid[5]``, 79 endpoints
+   * - hold, fast
+     - -1.7 ps, 2 endpoints
+     - -7.2 ps inside ``g_slice[2].u_code_stage``, 7 endpoints
+   * - port skew, slow
+     - 110.2 ps against 50
+     - 34.7 ps, pass (0 of 187 port registers over)
+   * - clock slew, typical
+     - 64.3 ps at one lockup latch
+     - 68.8 ps at ``g_slice[6].u_reset_stage/stage[2]``, 35 pins over
+   * - slew, slow
+     - 16 pins
+     - 48 pins, worst 0.438 ns inside ``g_slice[5].u_bist_stage``
+   * - crossings, routing
+     - pass
+     - pass
+   * - power
+     - 385.9 mW
+     - 385.7 mW
+   * - IR, VDD and VSS
+     - 2.115% and 2.085%
+     - 1.717% on VDD, pass; 7.15% on VSS along one row of the south band, 1.61% elsewhere
+
+The denser M8 took VDD from 2.115% to 1.717%, and VSS to 1.61% at the
+slices (11.3 mV at slice 5). VSS fails along one row only: 150 nodes over
+2% lie on the row at y = 18.9 um between x = 50 and 150 um, the south band's
+top row below slice 0, and the worst is a tap delay buffer of T9b that
+legalization put there (``clk_tap_0_delay_4``, 50 mV). The other nodes on
+that row are mostly fill cells, and the rail is fed only from far along it:
+in T8 the same row read 14.6 mV with ordinary cells on it, as much as T8's
+worst at the slices, and a clock buffer switching at 1 GHz draws far more.
+The row needs a connection to the grid of its own, or a keep-out for clock
+buffers.
+
+Port skew now passes. The setup miss on ``rb_valid[5]`` did not move, and
+its cause is now plain. The slice's view gives that pin a setup of 120 ps
+at the slow corner and a hold of 101 ps at the fast one, both against its
+``clk`` pin, because the input feeds the enable of the input stage's clock
+gate, whose clock comes well before the slice's registers. With the input
+counted from the mean arrival, the top's path to the pin has about 17 ps at
+the slow corner, while on the flow's estimates at the fast corner it needs
+about 15 ps for hold. The
+flow's hold pass gives it an ``HB4xp67``, which adds 125 ps at the slow
+corner for 34 at the fast one::
+
+    0.4500    1.4498 v input external delay
+    hold9488/Y (HB4xp67_ASAP7_75t_R)    0.1248    1.5767
+    hold8749/Y (BUFx12f_ASAP7_75t_SL)   0.0255    1.6022
+    g_slice[5].u_slice/clk                        1.6192
+    library setup time                 -0.1202    1.4690
+    slack (VIOLATED)                             -0.1334
+
+The window is narrow by design, so the next step is in the slice: keep
+``rb_valid`` off the clock gate's enable path, for example by registering it
+first at a cycle of latency (16 of the 20 cycles are used), which gives the
+pin the arcs of a plain input register. That is an RTL change after freeze,
+for which this run is the report. Until then, a hold
+pass with buffers only, before the one that may use the HB cells for TCK,
+would cost less setup there.

@@ -37,19 +37,25 @@ The design is **not signed off**.
   violations; the ECO stage now keeps the routed database in that case.
 - The project's own checks ran on T8's final netlists (see the table and
   `signoff/pending`).
-- Run T9 (`runs/top-t9.rst`) changes the top's clock balance, the shift
-  hold pass, the lockup clocks and the M8 straps against T8's misses. Its
-  global-route stage stopped twice on congestion in the south-west corner
-  (15 and then 12 overflows after the reroute that follows repair). Run
-  T9b starts again from placement with a fixed scan stitch and the port
-  registers balanced 25 ps ahead of their target.
+- Runs T9 and T9b (`runs/top-t9.rst`) change the top's clock balance, the
+  shift hold pass, the lockup clocks, the scan stitch's clock regions and
+  the M8 straps against T8's misses. T9 stopped on congestion in its
+  global-route stage. T9b (flow of commit `f435bc1`) routed with no
+  violation; its routed database, finished without the ECO stage, went
+  through part of sign-off: port skew passes (34.7 ps against 50, T8
+  110.2), IR on VDD passes (1.717%), and VSS reads 1.61% at the slices but
+  7.15% along one row of the south band below slice 0, where a clock buffer
+  stands on a rail fed from far away. Setup stays at -133.4 ps on
+  `rb_valid[5]`, which feeds a clock gate's enable inside the slice, and
+  hold at -7.2 ps; clock slew (68.8 ps at 35 pins) and 48 slew pins are new
+  misses. DRC, LVS and the ECO stage have not run on T9b.
 
 Figures come from the RTL of commit `770c66d`, which is frozen. Run S7 is
 the slice's flow of commit `19f5cc5` (its ECO stage found nothing to
 repair). Run T8 was routed by the flow of commit `ef18d75` on the views of
 S7, and its ECO and final stages ran the scripts of commit `c8a1a9d`. Run T9
 ran the flow of commit `88561ba` and stopped in its global-route stage; run
-T9b runs the flow of commit `be0ed1c`. Each figure names its run, and `runs/runs.rst`
+T9b ran the flow of commit `f435bc1` to a routed database. Each figure names its run, and `runs/runs.rst`
 lists the runs.
 
 | target | specification | measured | run |
@@ -69,7 +75,7 @@ lists the runs.
 | channels between slices | at most 10 um | 8.6 um | T8 |
 | scan chains | 8 per slice, 4 at the top, within 5% | 1,144 to 1,145 flops per slice chain, 929 to 930 at the top; all 68 shift on the final netlists; 685 changes of clock tap in the top's chains without a lockup latch (`check_floorplan.py`, FAIL) | S7, T8 |
 | memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, stuck bits read back with their macro | T8 with S7 |
-| static IR drop | 2.0% top plus 0.4% slice | slice 0.449% (not met); strip 2.115% on VDD, 2.085% on VSS (not met; T7: 3.35%) | S7, T8 |
+| static IR drop | 2.0% top plus 0.4% slice | slice 0.449% (not met); strip 2.115% on VDD, 2.085% on VSS (T8, not met); T9b 1.717% on VDD, 7.15% on VSS along one row (1.61% at the slices), partial run | S7, T8, T9b |
 | static IR drop in scan shift | 2.4% for both levels | 1.11% on VSS (slice 0.10%, top 1.02%), extracted parasitics (`scripts/ir_shift.sh`) | T8 with S7 |
 | mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% lines and branches | S7, T8, CI |
 
@@ -91,31 +97,30 @@ named in its commit.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Strip clock balance and port skew (T8: 110.2 ps against 50). The
-  coalescer's free-running port registers sit on leaves of the tool's tree
-  about 120 ps before its gated registers, and each tap is set by its
-  mean. Run T9 delays the early leaves of port registers to the target.
-- Strip setup on the render-backend inputs (T8: -127.9 ps). Their paths
-  carry hold buffers from the tree stage's shift pass, which held
-  `scan_en` at 1, so the timer clocked no register behind a clock gate
-  and the mean arrival that the port budgets count from moved early. T9's
-  pass lifts that case and puts in 34 hold buffers instead of 791. T9's
-  tree stage shows a new miss, `meta_ready` into a coalescer clock gate's
-  enable (-230 ps on estimates, -6.9 ps after the global-route stage's
-  repair).
-- T9's global-route stage: its reroute after repair ended at 15 overflows
-  in 9 gcells of the south-west corner, and at 12 with 60 congestion
-  iterations. T9b balances the port registers 25 ps ahead of their target
-  to take the hold buffers off `meta_ready` and its neighbours.
+- Strip port skew (T8: 110.2 ps against 50): T9b passes with 34.7 ps by
+  delaying the early leaves of port registers, on a partial run.
+- Strip setup on the render-backend inputs (T8: -127.9 ps, T9b: -133.4
+  ps). `rb_valid` feeds the enable of the slice's input clock gate, so the
+  slice's view asks for 120 ps of setup at the slow corner and 101 ps of
+  hold at the fast one against its `clk` pin, which leaves the top's path
+  about 17 ps; the flow's hold pass then spends 125 ps there on an HB4
+  cell. Next: keep `rb_valid` off the clock gate's enable in the slice
+  (an RTL change after freeze, with T9b as its report), and a hold pass
+  with buffers only ahead of the one that may use HB cells.
 - Lockup latches at the top: 685 changes of core clock tap inside the top's
   chains had none on T8's final database, because the stitch and the tree
   placed gated flops in different regions. The stitch now decides the
-  region and the tree follows it (T9b, not yet through the tree stage).
+  region and the tree follows it; T9b stitched 62 lockup latches, and its
+  final database has not been through `check_floorplan.py` yet.
+- Clock slew and slew at the strip (T9b: 68.8 ps at 35 clock pins of the
+  bus stages, 48 pins over the slew limit in one bus stage).
 - IR drop. Slice: 0.449% against 0.4%, at the staging macros' M4 supply
   pins, which take vias only from the M5 straps that cross them, and at
   the north edge between the staging macros (0.401%); next, finer M5 over
   the macros, which needs a slice run and a strip run after it. Strip
-  (T8: 2.115% against 2.0%): T9 doubles the M8 straps.
+  (T8: 2.115% against 2.0%): T9b's doubled M8 gives 1.717% on VDD and
+  1.61% on VSS at the slices; one row of the south band below slice 0
+  needs its own connection to the grid (7.15% at a clock buffer).
 - The ECO stage at the strip: T8's ECO route ended at 1,007 violations
   (spacing between rails and the coalescer's clock nets) and lost setup;
   the stage now keeps the routed database when its route is not clean.
