@@ -274,3 +274,35 @@ pin the arcs of a plain input register. That is an RTL change after freeze,
 for which this run is the report. Until then, a hold
 pass with buffers only, before the one that may use the HB cells for TCK,
 would cost less setup there.
+
+Own checks on T9b
+-----------------
+
+Run on T9b's final database without the ECO, with the slice of S7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T8 after the ECO
+     - T9b without the ECO
+   * - ``check_floorplan.py`` on the final database
+     - FAIL, 685 tap changes without a lockup latch
+     - pass, 0 failures (62 lockup latches)
+   * - scan shift through the 68 chains, final netlists
+     - pass
+     - pass
+   * - flat timing, setup at the slow corner
+     - -158.1 ps, 2,120 endpoints, -109.7 ns in all
+     - -160.9 ps, 990 endpoints, -37.6 ns in all
+   * - flat timing, hold at the fast corner
+     - -1.7 ps (func), 2 endpoints
+     - -12.5 ps (func) and -19.9 ps (shift), from ``scan_in`` and
+       ``rb_data`` ports into slice registers
+   * - port skew across the levels, slow
+     - 78.8 ps against 30
+     - 84.5 ps against 30 (top's port registers at 971.6 ps, the slices'
+       at 999.3 ps on average)
+
+The BIST run, the four-state reset run, ``check_strip.py`` and the IR run in
+scan shift were not run on T9b.

@@ -127,7 +127,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - Flat timing of T8 with S7 fails: setup -158.1 ps at the slow corner
   (2,084 paths across the levels, worst `rb_valid[5]` into slice 5's input
   clock gate), hold -1.7 ps at the fast corner (2 endpoints in a bus
-  stage), and 78.8 ps of port skew across the levels against 30.
+  stage), and 78.8 ps of port skew across the levels against 30. On T9b:
+  setup -160.9 ps (990 endpoints), hold -19.9 ps in shift at the fast
+  corner from input ports into slice registers, 84.5 ps across the levels.
 - The slice is 1.8 times its planned size with the smallest history
   (`runs/slice-size.rst`).
 - Survivors of the mutants that cannot show at the strip's ports are listed
