@@ -73,7 +73,7 @@ lists the runs.
 | slice starting utilization | 54% | 53.7% (die 128.304 x 168.48 um) | S7 |
 | strip outline | about 6:1 | 1,128.2 x 194.48 um, 5.80:1 | T8 |
 | channels between slices | at most 10 um | 8.6 um | T8 |
-| scan chains | 8 per slice, 4 at the top, within 5% | 1,144 to 1,145 flops per slice chain, 929 to 930 at the top; all 68 shift on the final netlists; 685 changes of clock tap in the top's chains without a lockup latch (`check_floorplan.py`, FAIL) | S7, T8 |
+| scan chains | 8 per slice, 4 at the top, within 5% | 1,144 to 1,145 flops per slice chain, 929 to 930 at the top; all 68 shift on the final netlists; 685 changes of clock tap in the top's chains without a lockup latch on T8 (`check_floorplan.py`, FAIL), none on T9b (pass) | S7, T8, T9b |
 | memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, stuck bits read back with their macro | T8 with S7 |
 | static IR drop | 2.0% top plus 0.4% slice | slice 0.449% (not met); strip 2.115% on VDD, 2.085% on VSS (T8, not met); T9b 1.717% on VDD, 7.15% on VSS along one row (1.61% at the slices), partial run | S7, T8, T9b |
 | static IR drop in scan shift | 2.4% for both levels | 1.11% on VSS (slice 0.10%, top 1.02%), extracted parasitics (`scripts/ir_shift.sh`) | T8 with S7 |
@@ -110,8 +110,8 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - Lockup latches at the top: 685 changes of core clock tap inside the top's
   chains had none on T8's final database, because the stitch and the tree
   placed gated flops in different regions. The stitch now decides the
-  region and the tree follows it; T9b stitched 62 lockup latches, and its
-  final database has not been through `check_floorplan.py` yet.
+  region and the tree follows it: T9b stitched 62 lockup latches, and
+  `check_floorplan.py` passes on its final database.
 - Clock slew and slew at the strip (T9b: 68.8 ps at 35 clock pins of the
   bus stages, 48 pins over the slew limit in one bus stage).
 - IR drop. Slice: 0.449% against 0.4%, at the staging macros' M4 supply
