@@ -304,5 +304,14 @@ Run on T9b's final database without the ECO, with the slice of S7:
      - 84.5 ps against 30 (top's port registers at 971.6 ps, the slices'
        at 999.3 ps on average)
 
-The BIST run, the four-state reset run, ``check_strip.py`` and the IR run in
-scan shift were not run on T9b.
+   * - BIST from the TAP, final netlists
+     - pass
+     - pass
+   * - SLVT share (``check_strip.py``)
+     - 18.9%
+     - 18.9%
+   * - IR in scan shift, sum of the levels
+     - 1.11% on VSS
+     - 1.42% on VSS (top 1.32%), within 2.4%
+
+The four-state reset run reads the RTL and was not run again.
