@@ -1,5 +1,5 @@
 Strip run T9: port registers balanced, shift hold on every clock, denser M8
-==========================================================================
+===========================================================================
 
 Run T9 takes on three of run T8's sign-off misses: port skew (110.2 ps
 against 50), the setup miss on the render-backend inputs (-127.9 ps), and
