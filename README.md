@@ -35,8 +35,9 @@ The design is **not signed off**.
   top's 2.0%). T8's ECO stage made setup 8 ps worse and hold 4 ps worse
   than the routed database without it, and its own route ended at 1,007
   violations; the ECO stage now keeps the routed database in that case.
-- The project's own checks ran on T8's final netlists (see the table and
-  `signoff/pending`).
+- The project's own checks ran on T8's final databases, and all but the
+  reset run again on T9b's (see the table, `signoff/pending` and
+  `runs/top-t9.rst`).
 - Runs T9 and T9b (`runs/top-t9.rst`) change the top's clock balance, the
   shift hold pass, the lockup clocks, the scan stitch's clock regions and
   the M8 straps against T8's misses. T9 stopped on congestion in its
@@ -55,8 +56,8 @@ the slice's flow of commit `19f5cc5` (its ECO stage found nothing to
 repair). Run T8 was routed by the flow of commit `ef18d75` on the views of
 S7, and its ECO and final stages ran the scripts of commit `c8a1a9d`. Run T9
 ran the flow of commit `88561ba` and stopped in its global-route stage; run
-T9b ran the flow of commit `f435bc1` to a routed database. Each figure names its run, and `runs/runs.rst`
-lists the runs.
+T9b ran the flow of commit `f435bc1` to a routed database. Each figure
+names its run, and `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -164,9 +165,9 @@ after T8's ECO and make would have run that stage again). `make handoff`
 has not run; its commands wrote the strip's abstract and slow timing model
 from run T7 by hand.
 
-The test command is `bash .ci/run`. It took 19.6 minutes on a clean clone
-with an empty HOME and four threads at commit `7ed2b9b`, beside the strip's
-detailed routing on 14 threads: the
-testbench, mutants and coverage run beside the slice's flow through global
-placement, and the top's early run reads views of the globally placed slice.
+The test command is `bash .ci/run`. It took about 18 minutes on a clean
+clone with an empty HOME and four threads at commit `824b4e0`, beside other
+runs: the testbench, mutants and coverage run beside the slice's flow
+through global placement, and the top's early run reads views of the
+globally placed slice.
 Results go to `build/`, which may be a link to a cache folder.
