@@ -216,7 +216,7 @@ are given once global and detailed routing exist.
      - -4,973
      - -7.2 (fast, inside a bus stage)
      - 0
-     - 0 after detailed routing (56 min, 14 threads)
+     - 0 after detailed routing (56 min, 14 threads); drc and lvs pass
      - port skew 34.7 ps (pass); IR 1.717% VDD, 7.15% VSS on one row; 62 lockups
      - `top-t9 <top-t9.rst>`_
 

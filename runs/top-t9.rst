@@ -203,9 +203,9 @@ GB)::
 T9b's routed database was finished without the ECO stage, by the flow's
 final stage in a folder of its own (``do-finish do-gds``), and went through
 part of sign-off (``--only slack,clocks,electrical,crossings,power,ir,routing``
-with a copy of the configuration that names that folder's files). DRC, LVS
-and the other checks were not run on it, and make's ECO stage has not run
-on T9b.
+with a copy of the configuration that names that folder's files), and then
+through ``--only drc,lvs``. The other checks were not run on it, and make's
+ECO stage has not run on T9b.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +229,9 @@ on T9b.
      - 16 pins
      - 48 pins, worst 0.438 ns inside ``g_slice[5].u_bist_stage``
    * - crossings, routing
+     - pass
+     - pass
+   * - drc (452 of 2,260 windows), lvs
      - pass
      - pass
    * - power

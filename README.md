@@ -49,7 +49,8 @@ The design is **not signed off**.
   stands on a rail fed from far away. Setup stays at -133.4 ps on
   `rb_valid[5]`, which feeds a clock gate's enable inside the slice, and
   hold at -7.2 ps; clock slew (68.8 ps at 35 pins) and 48 slew pins are new
-  misses. DRC, LVS and the ECO stage have not run on T9b.
+  misses. DRC (on the deck's 452 sampled windows) and LVS pass on T9b;
+  the ECO stage and the other checks have not run on it.
 
 Figures come from the RTL of commit `770c66d`, which is frozen. Run S7 is
 the slice's flow of commit `19f5cc5` (its ECO stage found nothing to
