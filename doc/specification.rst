@@ -389,7 +389,12 @@ passes from ``hclk`` flops to ``clk`` flops is timed at its lockup latch.
 
 Every pipeline register bank is clock-gated with its valid bit through
 ``cce_clock_gate`` (an ``ICGx*`` cell), whose test enable is ``scan_en``, so
-every register shifts in scan mode.
+every register shifts in scan mode. No port input drives a clock gate's
+enable, because a gate is clocked well before the registers behind it and its
+enable would leave the strip too little of the cycle. The input register's gate
+follows ``rb_ready`` and loads every beat that could be taken, and the output
+register's gate opens whenever a beat could be loaded, so ``rb_valid`` and
+``cs_ready`` select only what the registers keep.
 
 Resets
 ~~~~~~

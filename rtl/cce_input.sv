@@ -31,9 +31,13 @@ module cce_input (
     end
   end
 
+  // The beat register loads whenever rb_ready is high and beat_valid marks
+  // the beats taken. Gating on rb_valid put the port straight onto the
+  // clock gate's enable, whose setup at the early gate clock left the strip's
+  // input path about 17 ps.
   cce_clock_gate u_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(rb_ready),
     .test_enable(scan_en),
     .gated_clk(data_clock)
   );
