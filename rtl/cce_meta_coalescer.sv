@@ -188,15 +188,15 @@ module cce_meta_coalescer (
   end
 
   // Round-robin choice among send buffers, starting at the slice after the
-  // last one served. The choice is registered, so that neither the arbiter
-  // nor meta_ready, which arrives late from the L2 side, sits in front of the
-  // wide output multiplexer. It is cleared for one cycle after each load,
-  // since the slice just served may still be marked held in that cycle.
+  // last one served. The choice is registered, so that the arbiter does not
+  // sit in front of the wide output multiplexer. It is cleared for one cycle
+  // after each load, since the slice just served may still be marked held in
+  // that cycle.
   logic [2:0] next_slice;
   logic [SLICES-1:0] upper;
   logic [SLICES-1:0] candidates;
   logic [SLICES-1:0] pick;
-  logic output_free;
+  logic skid_valid;
   logic load;
 
   assign upper = held & ~((SLICES'(1) << next_slice) - 1'b1);
@@ -210,8 +210,10 @@ module cce_meta_coalescer (
     end
   end
 
-  assign output_free = !meta_valid || meta_ready;
-  assign load = output_free && (pick != '0);
+  // A beat is loaded whenever the skid register is empty, so meta_ready,
+  // which arrives late from the L2 side, reaches only the two output
+  // registers and no clock gate.
+  assign load = !skid_valid && (pick != '0);
   assign grant = pick & {SLICES{load}};
 
   // Selected beat
@@ -219,6 +221,7 @@ module cce_meta_coalescer (
   logic [2:0] chosen_slice;
   logic [8*CODES-1:0] chosen_codes;
   logic [8*CODES-1:0] code_mask;
+  logic [127:0] chosen_beat;
 
   always_comb begin
     chosen_count = 4'h0;
@@ -236,30 +239,67 @@ module cce_meta_coalescer (
     assign code_mask[8*j +: 8] = {8{chosen_count > 4'(j)}};
   end
 
-  // Output register
+  assign chosen_beat = {chosen_count, 1'b0, chosen_slice, chosen_codes & code_mask};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_slice <= 3'h0;
+    end else if (load) begin
+      next_slice <= chosen_slice + 1'b1;
+    end
+  end
+
+  // Output and skid registers. A beat loaded while the output register
+  // waits goes to the skid register and moves up when the output is taken.
+  logic taken;
+  logic [127:0] skid_data;
+  logic skid_clock;
   logic output_clock;
+
+  assign taken = meta_valid && meta_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       meta_valid <= 1'b0;
-      next_slice <= 3'h0;
-    end else if (output_free) begin
-      meta_valid <= load;
-      if (load) begin
-        next_slice <= chosen_slice + 1'b1;
+      skid_valid <= 1'b0;
+    end else begin
+      if (!meta_valid || taken) begin
+        meta_valid <= skid_valid || load;
+      end
+      if (skid_valid) begin
+        skid_valid <= !taken;
+      end else begin
+        skid_valid <= load && meta_valid && !taken;
       end
     end
   end
 
+  cce_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(load && meta_valid),
+    .test_enable(scan_en),
+    .gated_clk(skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= chosen_beat;
+  end
+
   cce_clock_gate u_output_gate (
     .clk(clk),
-    .enable(load),
+    .enable(load || skid_valid),
     .test_enable(scan_en),
     .gated_clk(output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    meta_data <= {chosen_count, 1'b0, chosen_slice, chosen_codes & code_mask};
+    if (meta_valid && !taken) begin
+      meta_data <= meta_data;
+    end else if (skid_valid) begin
+      meta_data <= skid_data;
+    end else begin
+      meta_data <= chosen_beat;
+    end
   end
 
 endmodule
