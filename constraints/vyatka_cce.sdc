@@ -185,3 +185,14 @@ set async_resets [get_ports {rst_n hresetn trst_n}]
 # trst_n directly with TMS high: a bound of one core period, no removal.
 set_max_delay 1000 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets ;# asynchronous reset, as above
+
+# Implementation margin at the slices. A slice's views are timed without
+# on-chip variation inside it, and flat timing of run T9b read hold 12 to
+# 20 ps worse than the views at the fast corner. The flow's repairs, which
+# set these variables, time every check at a slice's clk pin with the
+# margin added to the clock's own uncertainty. Sign-off sets none.
+if {[info exists ::env(CCE_SLICE_SETUP_MARGIN)] && ![info exists ::env(CCE_ABSTRACT)]} {
+    set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cce_slice" *] -filter "lib_pin_name == clk"]
+    set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $::env(CCE_SLICE_SETUP_MARGIN)}] $slice_clock_pins
+    set_clock_uncertainty -hold [expr {8 + $::env(CCE_SLICE_HOLD_MARGIN)}] $slice_clock_pins
+}

@@ -1,14 +1,20 @@
 # vyatka_cce core clock: the arrivals and delay chains that top_clock_balance.tcl
 # and top_clock_eco.tcl share
 
-# Insertion delay of the slice from its view: the mean of the earliest and
-# latest register, rising edge
-set slice_lib [open $::env(SLICE_SLOW_LIB)]
-set text [read $slice_lib]
-close $slice_lib
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_min
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_max
-set slice_latency [expr {($slice_min + $slice_max) / 2}]
+# Insertion delay of the slice at the slow corner: the mean clock arrival at
+# its port registers, which its abstract stage writes beside the view. These
+# are the registers that the top's registers exchange data with; the view's
+# shortest and longest clock paths bound every register of the slice.
+set clock_file [file rootname $::env(SLICE_SLOW_LIB)].clock
+if {![file exists $clock_file]} {
+    utl::error FLW 91 "top_clock_procs.tcl: no $clock_file beside the slice's view"
+}
+set channel [open $clock_file]
+set text [read $channel]
+close $channel
+if {![regexp {port_register_arrival_ps ([0-9.]+)} $text -> slice_latency]} {
+    utl::error FLW 92 "top_clock_procs.tcl: no port register arrival in $clock_file"
+}
 
 # Slow-corner arrival at each slice's clk pin
 proc slice_pin_arrivals {} {

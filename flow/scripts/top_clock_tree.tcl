@@ -149,5 +149,9 @@ foreach inst [$::block getInsts] {
         lappend roots [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $roots " "]]
+# Without a cluster size or diameter the tool clusters by the buffer's
+# maximum load, and BUFx24 then drove 18 bus-stage flops strung over 57 um
+# of the south band, 68.8 ps of slew at typical against 60 (run T9b).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+    -repair_clock_nets -clk_nets [join $roots " "]]
 utl::info FLW 60 "top_clock_tree.tcl: [dict size $::slice_pins] slices on the designed tree, [llength $sinks] core clock sinks on 9 taps, [llength $roots] roots for the tool"

@@ -39,6 +39,9 @@ add_pdn_connect -grid strip -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid strip -layers {M7 M8}
 add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: the M7 straps land on their M6 supply pins
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells cce_slice -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+# Slices: the M7 straps land on their M6 supply pins. The halo is 0.54 um
+# above and below, so that the M5 straps reach the last rail of each band:
+# at 1.08 um they stopped short of the south band's top VSS rail, which was
+# then fed only from the west region (run T9b, 7.15% along that row).
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells cce_slice -orient {R0 MY} -halo {1.08 0.54 1.08 0.54}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

@@ -25,4 +25,37 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# Mean clock arrival at the port registers (ps from the clk pin), which the
+# top balances its own registers against
+# scan_en and test_mode reach every scan flop and are constant in every
+# sign-off mode, so they mark no port register.
+set port_clock_pins {}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+        lappend data_inputs $port
+    }
+}
+foreach path [find_timing_paths -from $data_inputs -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+            dict set port_clock_pins [get_full_name $pin] $pin
+        }
+    }
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[llength [get_cells -quiet -of_objects $pin]] && [get_property $pin lib_pin_name] eq "CLK"} {
+        dict set port_clock_pins [get_full_name $pin] $pin
+    }
+}
+set arrivals [lmap pin [dict values $port_clock_pins] {get_property $pin arrival_max_rise}]
+if {![llength $arrivals]} {
+    utl::error FLW 90 "write_abstract.tcl: no port registers found"
+}
+set clock_file [open $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.clock w]
+puts $clock_file [format "port_registers %d\nport_register_arrival_ps %.1f" [llength $arrivals] \
+    [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]]
+close $clock_file
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef

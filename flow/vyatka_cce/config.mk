@@ -90,6 +90,16 @@ export HOLD_SLACK_MARGIN = 10
 export HOLD_BUFFER_PERCENT = 60
 export TNS_END_PERCENT = 100
 
+# Sign-off reads slew on routed parasitics. Run T9b's longest bus-stage hops
+# met the limit on global-route parasitics and came out up to 37% over it.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 10
+
+# Extra uncertainty at the slices' clk pins in the flow's repairs only, for
+# the on-chip variation inside a slice that its views leave out (ps)
+export CCE_SLICE_SETUP_MARGIN = 15
+export CCE_SLICE_HOLD_MARGIN = 20
+
 # Routing: signals to M7, M8 and M9 carry only power. Repair after global
 # routing is the project's own (top_grt_post.tcl).
 export MIN_ROUTING_LAYER = M2
