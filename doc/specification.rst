@@ -335,7 +335,9 @@ Shared logic
 The coalescer moves one code per cycle from a slice's input queue into that
 slice's beat. It closes the beat at 15 codes, after ``META_IDLE`` cycles without
 a code, or on a flush, and sends closed beats round-robin through one output
-register. At full rate the eight slices make two codes per cycle, so with full
+register. A skid register behind the output register takes the next beat
+while the output waits, so ``meta_ready`` selects only what those two
+registers keep and reaches no clock gate. At full rate the eight slices make two codes per cycle, so with full
 beats the metadata port is busy in about 2 / 15, or 13%, of the cycles. Short
 idle timeouts close partial beats and raise that share.
 
