@@ -80,8 +80,20 @@ est::set_parasitics_src placement
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The strip's clock is balanced again only where routing has moved the
+# slices' clk pins apart. Run T9b's last global route left them within
+# 13.5 ps, and its routed database passed port skew at 34.7 ps without this
+# step; run T8's ECO, which rebuilt the clock nets of the west region, never
+# routed clean again.
 if {$::env(DESIGN_NAME) eq "vyatka_cce"} {
-    source [file join [file dirname [info script]] top_clock_eco.tcl]
+    source [file join [file dirname [info script]] top_clock_procs.tcl]
+    set pins [dict values [slice_pin_arrivals]]
+    set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+    if {$spread > 20.0} {
+        source [file join [file dirname [info script]] top_clock_eco.tcl]
+    } else {
+        utl::info FLW 87 [format "eco.tcl: slice clk pins within %.1f ps, the clock tree is kept" $spread]
+    }
 }
 
 foreach bterm $unbuffered {
