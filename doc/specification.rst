@@ -662,7 +662,10 @@ configuration from the register block, which joins the east group.
 The slice routes signals on M2 to M6. Its grid has M1 and M2 rails on every row
 boundary, M5 straps that also take vias to the macros' M4 supply pins, and M6
 straps that are the slice's supply pins for the top. Both strap layers are on
-a 5.4 um pitch.
+a 5.4 um pitch. Over the staging macros the M5 straps stand at half that
+pitch, because a staging macro's M4 pins take their current only through the
+vias of the straps that cross it (0.449% of drop at one of them in run S7,
+against the slice's 0.4%).
 
 Strip floorplan
 ---------------
@@ -752,11 +755,15 @@ of the slice's south edge. The other is the tap for the top's registers in that
 slice's column (the bus-pipeline stages and port logic in the bands), and the
 first leaf also drives a tap for the shared logic in the west region. The tool
 builds the trees below the taps, below each clock gate, and for ``hclk`` and
-``tck``, and nothing above the taps.
+``tck``, and nothing above the taps. Its clusters hold at most 16 sinks within
+30 um, which keeps the slew at the sparse bus-stage flops of the south band
+within the limit.
 
 The slices' registers sit behind their ``clk`` pin by the slice's own insertion
-delay, taken from its timing view as the mean of its earliest and latest
-register (about 275 ps at the slow corner). After the tool's trees are built,
+delay. The target is the mean clock arrival at the slice's port registers,
+the registers that the top's registers exchange data with, which the slice's
+abstract stage writes beside its views (272 ps at the slow corner for run
+S7). After the tool's trees are built,
 each tap is delayed by a chain of buffers until the mean arrival at its
 registers equals that of the slice in its column, at the slow corner. Below a
 tap the tool balances a gated branch only coarsely against a free-running
@@ -786,7 +793,8 @@ stage it is done on a global route of its own, and after the last global
 route the new buffers are routed incrementally. Every leaf is delayed to the
 latest slice pin, and to later still where a tap's registers are later than
 their slice's, then each tap is delayed to its target, and then each early
-port-register leaf. The ECO stage does the same on extracted parasitics.
+port-register leaf. The ECO stage does the same on extracted parasitics
+when routing has left the slices' ``clk`` pins more than 20 ps apart.
 
 A lockup latch stands beside the flop that it feeds and takes the clock of
 the flop before it, which can be some way off. A latch more than 25 um from
@@ -802,7 +810,9 @@ has 88 VDD bumps (22 columns of four) and 69 VSS bumps (23 columns of three).
 Each bump is modelled as a pad on the M9 straps beneath
 it, not as a single point. The top grid has M7 vertical straps over the whole
 strip, which land on the slices' M6 pins, and M8 horizontal and M9 vertical
-straps. The top's signal routing stops at M7.
+straps. The top's signal routing stops at M7. The M1 and M2 rails of the bands
+and channels take their vias from M5 straps, which stop 0.54 um short of a
+slice, so that they still cross the last rail beside it.
 
 M7 to M9 have about 0.4 ohm a square, so their straps carry most of the top's
 drop. Each rail has a group of four 1.6 um M9 straps under each column of its
