@@ -661,9 +661,9 @@ configuration from the register block, which joins the east group.
 
 The slice routes signals on M2 to M6. Its grid has M1 and M2 rails on every row
 boundary, M5 straps that also take vias to the macros' M4 supply pins, and M6
-straps that are the slice's supply pins for the top. Both strap layers are on
-a 5.4 um pitch. Over the staging macros the M5 straps stand at half that
-pitch, because a staging macro's M4 pins take their current only through the
+straps that are the slice's supply pins for the top, each pair of straps on a
+2.7 um and a 5.4 um pitch. Over the staging macros the M5 straps stand at
+half their pitch, because a staging macro's M4 pins take their current only through the
 vias of the straps that cross it (0.449% of drop at one of them in run S7,
 against the slice's 0.4%).
 
