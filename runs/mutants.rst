@@ -38,6 +38,21 @@ draws differ in a few places, and survivor numbers are those of each run.
      - 96.7% (29 of 30)
      - 90% (18 of 20)
      - 10, 98, 103
+   * - slice
+     - input gate on ``rb_ready`` (RTL 5180d0b)
+     - 93.3% (28 of 30)
+     - 95% (19 of 20)
+     - 11, 26, 103
+   * - top
+     - coalescer skid register (RTL a897126)
+     - 96.7% (29 of 30)
+     - 90% (18 of 20)
+     - 10, 98, 103
+
+The last two rows come from ``make bench`` (``--only
+lock,design,bench,mutants,coverage``) on the RTL after the two changes that
+keep ``rb_valid`` and ``meta_ready`` off clock-gate enables. The draw named the
+same survivors, for the same expressions, and coverage passed at both levels.
 
 Both levels pass the bench with the final bench files. The bench figures are
 unchanged: ``input_gb_per_s`` 128.02 and ``latency_cycles`` 16 at both
