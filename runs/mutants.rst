@@ -130,7 +130,5 @@ None of these can be seen at the strip's ports.
 Not run
 -------
 
-Coverage was not run again, so the figures of the earlier run (100% of lines
-and branches at both levels, on the RTL of the commit that added the strip
-testbench) still stand unconfirmed for this bench. Gate-level simulation of
-the bench was not run.
+Gate-level simulation of the bench was not run in these runs; the full
+sign-off runs of each level run it.
