@@ -96,10 +96,32 @@ if {![info exists ::env(CCE_ABSTRACT)]} {
 }
 set_load 10 [all_outputs]
 
-# Port budgets, from the mean clock arrival at the registers
+# Port budgets, from the mean clock arrival at the registers. In a session
+# with one corner (sign-off, flat timing) they count from that mean as a
+# number, so that the launch or capture outside carries no derate of the
+# strip's own tree. A session with both corners (the flow's repairs) can't
+# hold one number for each, so it counts from the register nearest the
+# mean, and the timer derates that register's tree of about 1 ns as well:
+# some 50 ps more on each side of a port path, which the flow keeps as
+# margin.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set fabric_clock [at_mean_arrival hclk]
+proc port_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] == 1} {
+        return [list [list -clock $clock] [mean_clock_arrival $clock]]
+    }
+    return [list [at_mean_arrival $clock] 0.0]
+}
+proc input_budget {reference side ps ports} {
+    lassign $reference words mean
+    set_input_delay {*}$words $side [expr {$mean + $ps}] $ports
+}
+proc output_budget {reference side ps ports} {
+    lassign $reference words mean
+    set_output_delay {*}$words $side [expr {$ps - $mean}] $ports
+}
+set core_clock [port_reference clk]
+set fabric_clock [port_reference hclk]
 
 # Outside delay of a port, or 40% of its clock's period in shift
 proc top_outside {ps period} {
@@ -111,31 +133,31 @@ proc top_outside {ps period} {
 
 # Render backend, north edge
 set rb_inputs [get_ports {rb_valid[*] rb_data[*]}]
-set_input_delay {*}$core_clock -max [top_outside 450 $core_period] $rb_inputs
-set_input_delay {*}$core_clock -min 0 $rb_inputs
-set_output_delay {*}$core_clock -max [top_outside 400 $core_period] [get_ports {rb_ready[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {rb_ready[*]}]
+input_budget $core_clock -max [top_outside 450 $core_period] $rb_inputs
+input_budget $core_clock -min 0 $rb_inputs
+output_budget $core_clock -max [top_outside 400 $core_period] [get_ports {rb_ready[*]}]
+output_budget $core_clock -min 0 [get_ports {rb_ready[*]}]
 
 # Compressed stream toward L2, south edge
 set cs_outputs [get_ports {cs_valid[*] cs_last[*] cs_restart[*] cs_data[*]}]
-set_output_delay {*}$core_clock -max [top_outside 400 $core_period] $cs_outputs
-set_output_delay {*}$core_clock -min 0 $cs_outputs
-set_input_delay {*}$core_clock -max [top_outside 400 $core_period] [get_ports {cs_ready[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {cs_ready[*]}]
+output_budget $core_clock -max [top_outside 400 $core_period] $cs_outputs
+output_budget $core_clock -min 0 $cs_outputs
+input_budget $core_clock -max [top_outside 400 $core_period] [get_ports {cs_ready[*]}]
+input_budget $core_clock -min 0 [get_ports {cs_ready[*]}]
 
 # Metadata toward a distant L2 slice, south edge
-set_output_delay {*}$core_clock -max [top_outside 500 $core_period] [get_ports {meta_valid meta_data[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {meta_valid meta_data[*]}]
-set_input_delay {*}$core_clock -max [top_outside 500 $core_period] [get_ports meta_ready]
-set_input_delay {*}$core_clock -min 0 [get_ports meta_ready]
+output_budget $core_clock -max [top_outside 500 $core_period] [get_ports {meta_valid meta_data[*]}]
+output_budget $core_clock -min 0 [get_ports {meta_valid meta_data[*]}]
+input_budget $core_clock -max [top_outside 500 $core_period] [get_ports meta_ready]
+input_budget $core_clock -min 0 [get_ports meta_ready]
 
 # AHB-Lite on the fabric clock, west edge
 set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
-set_input_delay {*}$fabric_clock -max [top_outside 1100 $fabric_period] $ahb_inputs
-set_input_delay {*}$fabric_clock -min 0 $ahb_inputs
-set_output_delay {*}$fabric_clock -max [top_outside 1100 $fabric_period] $ahb_outputs
-set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
+input_budget $fabric_clock -max [top_outside 1100 $fabric_period] $ahb_inputs
+input_budget $fabric_clock -min 0 $ahb_inputs
+output_budget $fabric_clock -max [top_outside 1100 $fabric_period] $ahb_outputs
+output_budget $fabric_clock -min 0 $ahb_outputs
 
 # JTAG, west edge, timed from the TCK pin that the tester sees
 set_input_delay -clock tck -max 8000 [get_ports {tms tdi}]
@@ -146,10 +168,10 @@ set_output_delay -clock tck -min 0 [get_ports tdo]
 # Scan, south edge below each slice and the west region. Outside shift,
 # scan_out is held low by test_mode.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_clock -max [top_outside 450 $core_period] $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max [top_outside 400 $core_period] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+input_budget $core_clock -max [top_outside 450 $core_period] $scan_inputs
+input_budget $core_clock -min 0 $scan_inputs
+output_budget $core_clock -max [top_outside 400 $core_period] [get_ports {scan_out[*]}]
+output_budget $core_clock -min 0 [get_ports {scan_out[*]}]
 if {$top_mode ne "shift"} {
     # scan_in reaches only scan-flop SI pins, which scan_en = 0 deselects
     # outside shift; the liberty's SI check ignores the case, so its setup
@@ -186,13 +208,3 @@ set async_resets [get_ports {rst_n hresetn trst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets ;# asynchronous reset, as above
 
-# Implementation margin at the slices. A slice's views are timed without
-# on-chip variation inside it, and flat timing of run T9b read hold 12 to
-# 20 ps worse than the views at the fast corner. The flow's repairs, which
-# set these variables, time every check at a slice's clk pin with the
-# margin added to the clock's own uncertainty. Sign-off sets none.
-if {[info exists ::env(CCE_SLICE_SETUP_MARGIN)] && ![info exists ::env(CCE_ABSTRACT)]} {
-    set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cce_slice" *] -filter "lib_pin_name == clk"]
-    set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $::env(CCE_SLICE_SETUP_MARGIN)}] $slice_clock_pins
-    set_clock_uncertainty -hold [expr {8 + $::env(CCE_SLICE_HOLD_MARGIN)}] $slice_clock_pins
-}

@@ -95,11 +95,6 @@ export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 10
 
-# Extra uncertainty at the slices' clk pins in the flow's repairs only, for
-# the on-chip variation inside a slice that its views leave out (ps)
-export CCE_SLICE_SETUP_MARGIN = 15
-export CCE_SLICE_HOLD_MARGIN = 20
-
 # Routing: signals to M7, M8 and M9 carry only power. Repair after global
 # routing is the project's own (top_grt_post.tcl).
 export MIN_ROUTING_LAYER = M2
