@@ -756,8 +756,12 @@ slice's column (the bus-pipeline stages and port logic in the bands), and the
 first leaf also drives a tap for the shared logic in the west region. The tool
 builds the trees below the taps, below each clock gate, and for ``hclk`` and
 ``tck``, and nothing above the taps. Its clusters hold at most 16 sinks within
-30 um, which keeps the slew at the sparse bus-stage flops of the south band
-within the limit.
+30 um. The tool can still leave a leaf buffer some way from the sparse
+bus-stage flops of the south band that it drives, so each leaf buffer is then
+moved to the middle of its sinks, and a leaf whose sinks span more than 30 um
+is split between two buffers on the same input. On run T10's trial tree this
+took the worst clock slew at the slow corner from 70.9 to 38.9 ps, against
+the limit of 60 ps at the typical corner.
 
 The slices' registers sit behind their ``clk`` pin by the slice's own insertion
 delay. The target is the mean clock arrival at the slice's port registers,

@@ -1,6 +1,7 @@
 # vyatka_cce, after the tool's clock tree
 
 source [file join [file dirname [info script]] top_repair_procs.tcl]
+place_clock_leaves 30
 buffer_far_lockups 25
 source [file join [file dirname [info script]] top_clock_balance.tcl]
 

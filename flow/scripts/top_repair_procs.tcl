@@ -76,3 +76,83 @@ proc buffer_far_lockups {distance} {
     }
     utl::info FLW 71 "top_repair_procs.tcl: $count lockup latches more than $distance um from their clock leaf buffered"
 }
+
+# The tool's leaf buffers in the south band can stand far from the sparse
+# bus-stage flops that they drive: in run T9b one BUFx24 drove 18 of them
+# over 57 um and read 68.8 ps of clock slew at typical against 60, and in
+# T10's trial a leaf buffer stood 51 um east of its 13 flops. Each leaf
+# buffer (one that drives no other buffer of the tool's) moves to the middle
+# of its sinks, and
+# one whose sinks span more than span um first gets a twin on the same
+# input, each taking the half of the sinks on its side, three rounds at most.
+proc place_clock_leaves {span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    set moved 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set leaves {}
+        foreach net [$block getNets] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+                continue
+            }
+            set sinks {}
+            set leaf 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+                    set leaf 0
+                }
+                lassign [[$iterm getInst] getLocation] x y
+                lappend sinks [list $x $y $iterm]
+            }
+            if {$leaf && [llength $sinks]} {
+                lappend leaves [list $net $driver $sinks]
+            }
+        }
+        set splitting 0
+        foreach entry $leaves {
+            lassign $entry net driver sinks
+            set inst [$driver getInst]
+            set xs [lmap sink $sinks {lindex $sink 0}]
+            set ys [lmap sink $sinks {lindex $sink 1}]
+            set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set parts [list [list $inst $sinks]]
+            if {$extent > $span * $dbu && [llength $sinks] >= 4} {
+                set sorted [lsort -integer -index 0 $sinks]
+                set half [expr {[llength $sorted] / 2}]
+                set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split]
+                [$twin findITerm A] connect [[$inst findITerm A] getNet]
+                set output [odb::dbNet_create $block clknet_split_$split]
+                $output setSigType CLOCK
+                [$twin findITerm Y] connect $output
+                foreach sink [lrange $sorted $half end] {
+                    set iterm [lindex $sink 2]
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                set parts [list [list $inst [lrange $sorted 0 [expr {$half - 1}]]] [list $twin [lrange $sorted $half end]]]
+                incr split
+                incr splitting
+            }
+            foreach part $parts {
+                lassign $part buffer group
+                set x [expr {round([::tcl::mathop::+ 0 {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+                set y [expr {round([::tcl::mathop::+ 0 {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+                lassign [$buffer getLocation] old_x old_y
+                if {$buffer ne $inst || abs($x - $old_x) + abs($y - $old_y) > 10 * $dbu} {
+                    $buffer setLocation $x $y
+                    $buffer setPlacementStatus PLACED
+                    incr moved
+                }
+            }
+        }
+        if {!$splitting} {
+            break
+        }
+    }
+    utl::info FLW 72 "top_repair_procs.tcl: $split clock leaves over $span um split, $moved leaf buffers moved to their sinks"
+}
