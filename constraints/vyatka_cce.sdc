@@ -40,8 +40,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # On-chip variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set early_derate 0.95
+set late_derate 1.05
+set_timing_derate -early $early_derate
+set_timing_derate -late $late_derate
 
 # Test mode and BIST select are registers of the TAP and of the BIST
 # controller, held by case analysis on the leaf output pin with that pin's
@@ -98,27 +100,35 @@ set_load 10 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers. In a session
 # with one corner (sign-off, flat timing) they count from that mean as a
-# number, so that the launch or capture outside carries no derate of the
-# strip's own tree. A session with both corners (the flow's repairs) can't
-# hold one number for each, so it counts from the register nearest the
-# mean, and the timer derates that register's tree of about 1 ns as well:
-# some 50 ps more on each side of a port path, which the flow keeps as
-# margin.
+# number, so that the launch or capture outside takes no derate of the
+# strip's own tree of about 1 ns. A session with both corners (the flow's
+# repairs) can't hold one number for each, so it counts from the register
+# nearest the mean, whose tree the timer derates too, and takes that derate
+# back out of the value: exact for setup at the slow corner and hold at the
+# fast one. Left in, it cost run T10's first tree stage about 60 ps of
+# setup and 28 ps of hold on every port path, and the hold buffers that
+# followed.
 source /opt/signoff/sdc.tcl
 proc port_reference {clock} {
     lassign [::clock_arrival::measure $clock] name pins means
-    if {[dict size $means] == 1} {
-        return [list [list -clock $clock] [mean_clock_arrival $clock]]
+    set values [lmap mean [dict values $means] {sta::time_sta_ui $mean}]
+    if {[llength $values] == 1} {
+        set mean [lindex $values 0]
+        return [dict create words [list -clock $clock] input_max $mean input_min $mean output_max [expr {-$mean}] output_min [expr {-$mean}]]
     }
-    return [list [at_mean_arrival $clock] 0.0]
+    set words [at_mean_arrival $clock]
+    if {![llength $values]} {
+        return [dict create words $words input_max 0.0 input_min 0.0 output_max 0.0 output_min 0.0]
+    }
+    set slow [expr {($::late_derate - 1.0) * [tcl::mathfunc::max {*}$values]}]
+    set fast [expr {(1.0 - $::early_derate) * [tcl::mathfunc::min {*}$values]}]
+    return [dict create words $words input_max [expr {-$slow}] input_min $fast output_max [expr {-$slow}] output_min $fast]
 }
 proc input_budget {reference side ps ports} {
-    lassign $reference words mean
-    set_input_delay {*}$words $side [expr {$mean + $ps}] $ports
+    set_input_delay {*}[dict get $reference words] $side [expr {$ps + [dict get $reference input_[string range $side 1 end]]}] $ports
 }
 proc output_budget {reference side ps ports} {
-    lassign $reference words mean
-    set_output_delay {*}$words $side [expr {$ps - $mean}] $ports
+    set_output_delay {*}[dict get $reference words] $side [expr {$ps + [dict get $reference output_[string range $side 1 end]]}] $ports
 }
 set core_clock [port_reference clk]
 set fabric_clock [port_reference hclk]
