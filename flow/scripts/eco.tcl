@@ -128,6 +128,10 @@ foreach cell [all_registers -cells] {
 }
 repair_design_helper
 read_sdc $::env(CCE_SDC_FILE)
+if {$::env(DESIGN_NAME) eq "vyatka_cce"} {
+    source [file join [file dirname [info script]] top_repair_procs.tcl]
+    remove_spare_hold_buffers 5
+}
 repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations -verbose
 repair_timing -setup -verbose
 

@@ -156,3 +156,41 @@ proc place_clock_leaves {span} {
     }
     utl::info FLW 72 "top_repair_procs.tcl: $split clock leaves over $span um split, $moved leaf buffers moved to their sinks"
 }
+
+# Hold buffers that an earlier stage put on a path that now misses setup,
+# where the hold slack through the buffer exceeds its own fast-corner delay
+# by margin ps. The tree stage pads hold against clocks that the later
+# balancing moves: on run T10's global route cs_ready[5] kept an HB4 of
+# 115 ps at the slow corner that its hold, at +82.7 ps, no longer needed.
+proc remove_spare_hold_buffers {margin {dry_run 0}} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set name [get_full_name $cell]
+            if {[regexp {(^|/)hold[0-9]+$} $name] && [regexp {^(HB|BUF)} [get_property $cell ref_name]]} {
+                dict set candidates $name $cell
+            }
+        }
+    }
+    set removed {}
+    dict for {name cell} $candidates {
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set slack [get_property $input slack_min]
+        set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+            [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+        if {$slack - $delay >= $margin} {
+            lappend removed $cell
+            if {!$dry_run} {
+                remove_buffers $cell
+            }
+        }
+    }
+    utl::info FLW 73 "top_repair_procs.tcl: [llength $removed] of [dict size $candidates] hold buffers on failing setup paths removed"
+    return $removed
+}
