@@ -1,18 +1,18 @@
 name,figure,value
 cce_slice,bench_input_gb_per_s,128.016
 cce_slice,bench_latency_cycles,16
-cce_slice,cell_area_um2,8851.2
+cce_slice,cell_area_um2,8861.53
 cce_slice,core_area_um2,20980.3
 cce_slice,die_area_um2,21616.7
 cce_slice,excepted_endpoints,0
 cce_slice,exceptions,8
-cce_slice,hold_slack_ns,0.017495
+cce_slice,hold_slack_ns,0.011916
 cce_slice,period_ns,1
-cce_slice,power_mw,46.8955
-cce_slice,setup_slack_ns,0.02234
-cce_slice,synth_cells,48741
+cce_slice,power_mw,46.8631
+cce_slice,setup_slack_ns,0.050297
+cce_slice,synth_cells,48740
 cce_slice,timed_endpoints,57625
-cce_slice,wire_length_um,450947
+cce_slice,wire_length_um,452843
 vyatka_cce,bench_input_gb_per_s,128.016
 vyatka_cce,bench_latency_cycles,16
 vyatka_cce,cell_area_um2,3276.29

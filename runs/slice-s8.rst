@@ -72,7 +72,13 @@ failed only because IR drop now passed under its pending row::
     drop/VSS pass 0.27957 % (at most 0.4), 1.96 mV at hold6518 (89.559, 165.78)
     pending/* fail nothing fails under the pending row cce_slice:ir: remove the row
 
-The row was removed and the run repeated.
+The row was removed and the run repeated, which gave the slice's first
+sign-off pass::
+
+    SIGNOFF PASS cce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``. DRC ran on 45 of the die's 221
+windows, as the deck samples them.
 
 .. list-table::
    :header-rows: 1
