@@ -912,6 +912,18 @@ Macro input path. The macros' setup is 50 ps, so the index register and the
 write data have (970 - 50) / 1.05 - 80 = 796 ps, about 800 ps, to reach the
 address and data pins.
 
+Port budgets at the strip. A port's outside delay counts from the mean clock
+arrival at the strip's registers, about 0.9 ns at the slow corner. Sign-off
+and flat timing time one corner a session and set that mean as a number, so
+the launch or capture outside takes no derate. The flow's repairs time both
+corners in one session, where one number cannot serve both, so they count
+from the register nearest the mean and take its derate back out of the
+value: 5% of the slow corner's mean comes off each ``-max`` and 5% of the
+fast corner's is added to each ``-min``. That is exact for setup at the slow
+corner and hold at the fast one. Left derated, the reference register's tree
+cost every port path about 60 ps of setup and 28 ps of hold, and the hold
+buffers that the flow added for it came back as setup misses.
+
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
