@@ -15,16 +15,16 @@ cce_slice,timed_endpoints,57625
 cce_slice,wire_length_um,452843
 vyatka_cce,bench_input_gb_per_s,128.016
 vyatka_cce,bench_latency_cycles,16
-vyatka_cce,cell_area_um2,3276.29
+vyatka_cce,cell_area_um2,3355.31
 vyatka_cce,core_area_um2,216464
 vyatka_cce,die_area_um2,219406
-vyatka_cce,excepted_endpoints,1068
+vyatka_cce,excepted_endpoints,1056
 vyatka_cce,exceptions,13
-vyatka_cce,hold_slack_ns,-0.001714
+vyatka_cce,hold_slack_ns,-0.012972
 vyatka_cce,max_delays_ns,1
 vyatka_cce,period_ns,1
-vyatka_cce,power_mw,385.932
-vyatka_cce,setup_slack_ns,-0.127907
-vyatka_cce,synth_cells,10080
-vyatka_cce,timed_endpoints,30757
-vyatka_cce,wire_length_um,285340
+vyatka_cce,power_mw,11.3255
+vyatka_cce,setup_slack_ns,-0.080718
+vyatka_cce,synth_cells,10669
+vyatka_cce,timed_endpoints,31522
+vyatka_cce,wire_length_um,274674

@@ -105,3 +105,82 @@ the ECO, as the stage itself does when its route is not clean
 final-top``). The ECO's route is the next work: it leaves in place the
 wires that pass over the cells that it adds or moves, and the router then
 has to clear them.
+
+Sign-off run
+------------
+
+``make signoff-top SIGNOFF_ARGS="--record -j 7"`` ran in full on that final
+database (with ``-o`` on the final databases of both levels)::
+
+    SIGNOFF FAIL vyatka_cce (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T9b (partial, without the ECO)
+     - T10 (full, without the ECO)
+   * - setup, slow corner
+     - -133.4 ps, ``rb_valid[5]`` into slice 5 (79 endpoints)
+     - -80.7 ps, ``meta_ready`` into ``u_coalescer/meta_data[98]`` (54 endpoints)
+   * - hold, fast corner
+     - -7.2 ps in a bus stage (7 endpoints)
+     - -13.0 ps between bus stages (36 endpoints)
+   * - port skew, slow corner
+     - 34.7 ps
+     - 37.2 ps
+   * - clock slew at typical
+     - 68.8 ps, 35 pins
+     - 70.3 ps, 1 pin (``g_slice[6].u_bist_stage/q[9]``)
+   * - slew pins, slow corner
+     - 48, worst 0.438 ns
+     - 16, worst 0.346 ns
+   * - DRC, LVS, routing, crossings
+     - pass
+     - pass
+
+``rb_valid`` and ``cs_ready`` no longer appear among the failing paths. The
+setup miss is the one port path left: ``meta_ready`` passes three hold
+buffers from the tree stage (158 ps) and an AND3 of 188 ps behind the select
+buffer of 86 loads. The ECO's repairs had taken the strip to +1.3 ps on its
+own extraction.
+
+The ``levels`` check found no slice run on the slice's GDS as it stood::
+
+    fail cce_slice: no run of its own has judged this GDS
+
+make had run the slice's ECO and final stages again while finishing T10,
+because ``eco.tcl`` had changed after S8 (in its strip-only part), and the
+GDS written again differs from the one that S8's sign-off judged, though
+the database is the same (its ``final.odb`` hash is unchanged). With no
+accepted slice run, the top took no slice power: the run's power (11.3 mW)
+and IR drop (0.664% on VDD, 0.880% on VSS) leave the slices out and are no
+result. The ``ir`` check's pending row stays for that reason.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``make flat-timing``)
+     - FAIL: setup -85.9 ps at the slow corner (61 endpoints), hold
+       -13.0 ps at the fast corner (54), port skew across the levels 67.4 ps
+       against 30 (T9b 84.5)
+   * - scan shift, 68 chains, final netlists
+     - PASS
+   * - BIST from the TAP, final netlists
+     - PASS
+   * - four-state reset run, and its bad copy
+     - PASS, and the bad copy refused
+   * - strip (``check_strip.py``)
+     - SLVT 18.7%, 1,128.2 x 194.5 um, 5.80:1
+   * - floorplan and scan on the final databases
+     - 0 failures at both levels; 4 top chains of 961 to 962 flops, a lockup
+       latch at every clock-branch change
+   * - IR drop in scan shift
+     - PASS, 0.490% on VDD and 0.460% on VSS for both levels (top 0.386%)
+
+Not run: ``make handoff``, and the ECO stage to its end.

@@ -10,7 +10,7 @@ every tile's size code onto one port. An AHB-Lite register block, an IEEE
 shared logic. The target is ASAP7 at 1.0 GHz at the slow corner, with full
 scan. The slice is hardened once and placed eight times in one row.
 
-![Routed strip, run T8: eight slices east of the shared logic, with the M7 to M9 grid](runs/vyatka_cce_routed_t8.png)
+![Routed strip, run T10: eight slices east of the shared logic, with the M7 to M9 grid](runs/vyatka_cce_routed_t10.png)
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, the review of its plan in `doc/design_review.rst` and
@@ -18,74 +18,73 @@ its use in a chip in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**. The slice is.
 
-- The slice (run S7) gives SIGNOFF OPEN: 26 checks pass, among them slack
-  in every mode and corner (+22.3 ps setup, +17.5 ps hold), clocks,
-  electrical, DRC and LVS. The one miss is IR drop, 0.449% against the
-  specification's 0.4% share of the slice, at the staging macros' pins.
-  `make signoff-slice SIGNOFF_ARGS=--record` ran it in full at commit
-  `cdd5819`, and `runs/signoff.csv` holds its figures.
-- The strip (run T8, on the views of S7) has a full sign-off run of make's
-  final database, recorded in `runs/signoff.csv`: SIGNOFF FAIL, 21 checks
-  pass, crossings, DRC and LVS among them. Open are setup (-127.9 ps on
-  `rb_valid[5]` into slice 5), hold (-1.7 ps at the fast corner inside one
-  bus stage), port skew (110.2 ps against 50), clock slew at one lockup
-  latch (64.3 ps against 60), 16 slew pins and IR drop (2.115% against the
-  top's 2.0%). T8's ECO stage made setup 8 ps worse and hold 4 ps worse
-  than the routed database without it, and its own route ended at 1,007
-  violations; the ECO stage now keeps the routed database in that case.
-- The project's own checks ran on T8's final databases, and all but the
-  reset run again on T9b's (see the table, `signoff/pending` and
-  `runs/top-t9.rst`).
-- Runs T9 and T9b (`runs/top-t9.rst`) change the top's clock balance, the
-  shift hold pass, the lockup clocks, the scan stitch's clock regions and
-  the M8 straps against T8's misses. T9 stopped on congestion in its
-  global-route stage. T9b (flow of commit `f435bc1`) routed with no
-  violation; its routed database, finished without the ECO stage, went
-  through part of sign-off: port skew passes (34.7 ps against 50, T8
-  110.2), IR on VDD passes (1.717%), and VSS reads 1.61% at the slices but
-  7.15% along one row of the south band below slice 0, where a clock buffer
-  stands on a rail fed from far away. Setup stays at -133.4 ps on
-  `rb_valid[5]`, which feeds a clock gate's enable inside the slice, and
-  hold at -7.2 ps; clock slew (68.8 ps at 35 pins) and 48 slew pins are new
-  misses. DRC (on the deck's 452 sampled windows) and LVS pass on T9b;
-  the ECO stage and the other checks have not run on it.
+- The slice (run S8) gives **SIGNOFF PASS** with 27 checks passed:
+  +50.3 ps of setup and +11.9 ps of hold in every mode and corner, IR drop
+  0.349% against its 0.4% share, DRC and LVS. `make signoff-slice
+  SIGNOFF_ARGS="--record -j 4"` ran it in full on the files of commit
+  `00b9aca`, and `runs/signoff.csv` holds its figures.
+- The strip (run T10, on the views of S8) was routed with no violation and
+  finished without its ECO stage, whose own route stopped (DRT-1231, then
+  2,215 violations in its first iteration, as in run T8). The full sign-off
+  run of that database, recorded in `runs/signoff.csv`, gives
+  SIGNOFF FAIL with 24 checks passed, among them port skew (37.2 ps
+  against 50), crossings, routing, DRC, LVS, gate-level simulation and
+  mutants. Its `levels` check found no slice run on the slice's GDS as it
+  stood: make had run the slice's ECO and final stages again after its
+  sign-off, because `eco.tcl` had changed in a part that only the strip
+  runs, and wrote a new GDS from the same database (the hash of its
+  `final.odb` is unchanged). Without an accepted slice run the top took no
+  slice power, so that run's power (11.3 mW) and IR drop (0.664% VDD,
+  0.880% VSS) leave the slices out and are no result; see LEVELS_NOTE. Open are setup (-80.7 ps from
+  `meta_ready` into the coalescer's output register, behind three hold
+  buffers that the ECO would have removed or resized), hold (-13.0 ps at the
+  fast corner between bus stages), clock slew at one bus-stage flop
+  (70.3 ps against 60) and 16 slew pins.
+- The project's own checks ran on T10's and S8's final databases: scan
+  shift through all 68 chains, BIST from the TAP, the four-state reset run,
+  the floorplan and lockup checks, SLVT share and IR in shift pass; flat
+  timing fails (setup -85.9 ps, hold -13.0 ps, 67.4 ps of port skew across
+  the levels against 30).
 
-Figures come from the RTL of commit `770c66d`, which is frozen. Run S7 is
-the slice's flow of commit `19f5cc5` (its ECO stage found nothing to
-repair). Run T8 was routed by the flow of commit `ef18d75` on the views of
-S7, and its ECO and final stages ran the scripts of commit `c8a1a9d`. Run T9
-ran the flow of commit `88561ba` and stopped in its global-route stage; run
-T9b ran the flow of commit `f435bc1` to a routed database. Each figure
-names its run, and `runs/runs.rst` lists the runs.
+Run S8 ran the slice's flow of commit `2ade424` on the RTL of `5180d0b`;
+later commits changed none of the slice's stage files except a part of
+`eco.tcl` that only the strip runs. Run T10 ran the strip's flow of commit
+`4c02682` from its floorplan to its routed database, on the RTL of
+`a897126`, and its ECO stage the `eco.tcl` of `00b9aca`; its sign-off and
+own checks ran at `6d07fce`. Each figure names its run, and `runs/runs.rst` lists the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, slice | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | +22.3 ps setup in func and bist, routed and extracted (`signoff run`) | S7 |
-| slice hold | met at slow and fast | +17.5 ps at the fast corner | S7 |
-| core clock, slow corner, strip | 1.0 GHz | -127.9 ps setup on `rb_valid[5]` into slice 5, 61 endpoints (full run) | T8 |
-| strip hold | met at slow and fast | -1.7 ps at the fast corner inside one bus stage (2 endpoints); shift met | T8 |
-| skew across a slice boundary | 30 ps, flat timing | 78.8 ps at the slow corner (`scripts/flat_timing.sh`, FAIL); sign-off port skew of the strip 110.2 ps against 50 | T8 with S7 |
+| core clock, slow corner, slice | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | +50.3 ps setup in func and bist, routed and extracted (`signoff run`) | S8 |
+| slice hold | met at slow and fast | +11.9 ps | S8 |
+| core clock, slow corner, strip | 1.0 GHz | -80.7 ps from `meta_ready` into the coalescer, 54 endpoints; `rb_valid` no longer fails | T10 |
+| strip hold | met at slow and fast | -13.0 ps at the fast corner between bus stages (36 endpoints) | T10 |
+| port skew, strip | 5% of the period | passes (sign-off `clocks`) | T10 |
+| skew across a slice boundary | 30 ps, flat timing | 67.4 ps at the slow corner (`scripts/flat_timing.sh`, FAIL) | T10 with S8 |
 | strip throughput | at least 128 GB/s | 128.02 GB/s | bench test=workload |
 | first-beat latency | at most 20 cycles | 16 cycles | bench test=workload |
-| slice size, `HISTORY_ENTRIES` 8 to 16 | about 27,000 instances | 48,741 cells at 8 entries (1.8 times) | S7 |
-| top's own logic | about 14,000 instances | 10,080 cells after synthesis, 19,899 routed, most of the rest hold buffers for TCK | T8 |
-| SLVT share | at most 28% of the strip | 18.9% (slice 19.1%, top 13.8%), `scripts/check_strip.py` | T8 with S7 |
-| slice starting utilization | 54% | 53.7% (die 128.304 x 168.48 um) | S7 |
-| strip outline | about 6:1 | 1,128.2 x 194.48 um, 5.80:1 | T8 |
-| channels between slices | at most 10 um | 8.6 um | T8 |
-| scan chains | 8 per slice, 4 at the top, within 5% | 1,144 to 1,145 flops per slice chain, 929 to 930 at the top; all 68 shift on the final netlists; 685 changes of clock tap in the top's chains without a lockup latch on T8 (`check_floorplan.py`, FAIL), none on T9b (pass) | S7, T8, T9b |
-| memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, stuck bits read back with their macro | T8 with S7 |
-| static IR drop | 2.0% top plus 0.4% slice | slice 0.449% (not met); strip 2.115% on VDD, 2.085% on VSS (T8, not met); T9b 1.717% on VDD, 7.15% on VSS along one row (1.61% at the slices), partial run | S7, T8, T9b |
-| static IR drop in scan shift | 2.4% for both levels | 1.11% on VSS (slice 0.10%, top 1.02%), extracted parasitics (`scripts/ir_shift.sh`) | T8 with S7 |
-| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% lines and branches | S7, T8, CI |
+| slice size, `HISTORY_ENTRIES` 8 to 16 | about 27,000 instances | 48,740 cells at 8 entries (1.8 times) | S8 |
+| top's own logic | about 14,000 instances | 19,604 cells routed, most of the rest hold buffers for TCK | T10 |
+| SLVT share | at most 28% of the strip | 18.7% (slice 19.1%, top 10.2%), `scripts/check_strip.py` | T10 with S8 |
+| slice starting utilization | 54% | 53.7% (die 128.304 x 168.48 um) | S8 |
+| strip outline | about 6:1 | 1,128.2 x 194.48 um, 5.80:1 | T10 |
+| channels between slices | at most 10 um | 8.6 um | T10 |
+| scan chains | 8 per slice, 4 at the top, within 5% | 1,144 to 1,145 flops per slice chain, 961 to 962 at the top with 60 lockup latches; all 68 shift on the final netlists | S8, T10 |
+| memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, stuck bits read back with their macro | T10 with S8 |
+| static IR drop | 2.0% top plus 0.4% slice | slice 0.349% on VDD, 0.280% on VSS; strip IR_RESULT | S8, T10 |
+| static IR drop in scan shift | 2.4% for both levels | 0.490% on VDD (slice 0.105%, top 0.386%), extracted parasitics (`scripts/ir_shift.sh`) | T10 with S8 |
+| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% lines and branches | S8, T10, CI |
 
 ## RTL freeze
 
-The RTL is frozen at commit `770c66d`; nothing under `rtl/` has changed
-since. The outlines that 54% starting utilization gives from the frozen
-netlist (48,741 cells with `HISTORY_ENTRIES` = 8) are:
+The RTL was frozen at commit `770c66d`. Two changes followed, each with run
+T9b's report as its reason: the slice's input register is gated on
+`rb_ready` instead of `rb_valid` (`5180d0b`), and the coalescer has a skid
+register at the metadata port so that `meta_ready` drives no clock gate
+(`a897126`). The outlines that 54% starting utilization gives from the
+frozen netlist (48,740 cells with `HISTORY_ENTRIES` = 8) are unchanged:
 
 | level | die | core | measure |
 |---|---|---|---|
@@ -99,39 +98,21 @@ named in its commit.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Strip port skew (T8: 110.2 ps against 50): T9b passes with 34.7 ps by
-  delaying the early leaves of port registers, on a partial run.
-- Strip setup on the render-backend inputs (T8: -127.9 ps, T9b: -133.4
-  ps). `rb_valid` feeds the enable of the slice's input clock gate, so the
-  slice's view asks for 120 ps of setup at the slow corner and 101 ps of
-  hold at the fast one against its `clk` pin, which leaves the top's path
-  about 17 ps; the flow's hold pass then spends 125 ps there on an HB4
-  cell. Next: keep `rb_valid` off the clock gate's enable in the slice
-  (an RTL change after freeze, with T9b as its report), and a hold pass
-  with buffers only ahead of the one that may use HB cells.
-- Lockup latches at the top: 685 changes of core clock tap inside the top's
-  chains had none on T8's final database, because the stitch and the tree
-  placed gated flops in different regions. The stitch now decides the
-  region and the tree follows it: T9b stitched 62 lockup latches, and
-  `check_floorplan.py` passes on its final database.
-- Clock slew and slew at the strip (T9b: 68.8 ps at 35 clock pins of the
-  bus stages, 48 pins over the slew limit in one bus stage).
-- IR drop. Slice: 0.449% against 0.4%, at the staging macros' M4 supply
-  pins, which take vias only from the M5 straps that cross them, and at
-  the north edge between the staging macros (0.401%); next, finer M5 over
-  the macros, which needs a slice run and a strip run after it. Strip
-  (T8: 2.115% against 2.0%): T9b's doubled M8 gives 1.717% on VDD and
-  1.61% on VSS at the slices; one row of the south band below slice 0
-  needs its own connection to the grid (7.15% at a clock buffer).
-- The ECO stage at the strip: T8's ECO route ended at 1,007 violations
-  (spacing between rails and the coalescer's clock nets) and lost setup;
-  the stage now keeps the routed database when its route is not clean.
-- Flat timing of T8 with S7 fails: setup -158.1 ps at the slow corner
-  (2,084 paths across the levels, worst `rb_valid[5]` into slice 5's input
-  clock gate), hold -1.7 ps at the fast corner (2 endpoints in a bus
-  stage), and 78.8 ps of port skew across the levels against 30. On T9b:
-  setup -160.9 ps (990 endpoints), hold -19.9 ps in shift at the fast
-  corner from input ports into slice registers, 84.5 ps across the levels.
+- The strip's ECO stage. Its repairs reach +1.3 ps of setup with hold met
+  on T10's extraction, but its route stops: DRT-1231 at a pin of a cell that
+  it left alone, then about 2,000 violations. It rips up only the nets whose
+  pins changed, and leaves the wires that pass over the cells it adds or
+  moves. Next: rip up those wires too, or route the strip again in full
+  after the ECO's edits.
+- Setup on `meta_ready` (-80.7 ps on T10 without the ECO): three hold
+  buffers from the tree stage stay on the port, and an AND3 takes 188 ps
+  behind the 86-load select buffer.
+- Hold between bus stages (-13.0 ps at the fast corner), one clock pin at
+  70.3 ps of slew and 16 slew pins: each is in the ECO's repairs.
+- Flat timing (own check): setup -85.9 ps and hold -13.0 ps, as above, and
+  67.4 ps of skew between the strip's and the slices' port registers
+  against 30 (T9b 84.5). The slice's own port registers spread over about
+  50 ps, and the reset reaches 292 of them in each slice.
 - The slice is 1.8 times its planned size with the smallest history
   (`runs/slice-size.rst`).
 - Survivors of the mutants that cannot show at the strip's ports are listed
@@ -156,19 +137,19 @@ project's sign-off. Only SIGNOFF PASS counts as signed off.
     make handoff            # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff
     make own-checks         # flat timing, scan and BIST netlist runs, reset run, strip, floorplan, IR in shift
 
-`make signoff` has not yet run from a clean checkout in one go. Its slice
-part (`make signoff-slice`) ran whole on the slice's up-to-date build. For
-run T8, `make final-top` took the strip from its floorplan through the ECO
-stage to GDS, and `make signoff-top SIGNOFF_ARGS=--record` ran the full
-sign-off on it. The own checks then ran one by one on T8's final
-databases (`make -o` on the final GDS files, because `eco.tcl` had changed
-after T8's ECO and make would have run that stage again). `make handoff`
-has not run; its commands wrote the strip's abstract and slow timing model
-from run T7 by hand.
+`make signoff` has not yet run from a clean checkout in one go. For run S8,
+`make final-slice abstract-slice` rebuilt the slice from synthesis and
+`make signoff-slice` signed it off. For run T10, `make final-top` took the
+strip from its floorplan to its ECO stage, which was stopped in its route;
+the routed database was copied as the ECO's result and `make -o
+build/vyatka_cce/eco.odb final-top` finished it. `make signoff-top` and the
+own checks then ran with `-o` on the final databases, because `eco.tcl` had
+changed after the slice's ECO stage and make would have run that stage
+again. `make handoff` has not run.
 
-The test command is `bash .ci/run`. It took about 18 minutes on a clean
-clone with an empty HOME and four threads at commit `824b4e0`, beside other
-runs: the testbench, mutants and coverage run beside the slice's flow
-through global placement, and the top's early run reads views of the
-globally placed slice.
-Results go to `build/`, which may be a link to a cache folder.
+The test command is `bash .ci/run`. It took about 22 minutes on a clean
+clone with an empty HOME and four threads at commit `6d07fce`, beside the
+strip's detailed routing. The testbench, mutants and coverage run beside the
+slice's flow through global placement, and the top's early run reads views
+of the globally placed slice. Results go to `build/`, which may be a link to
+a cache folder.
