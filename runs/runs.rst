@@ -241,13 +241,13 @@ are given once global and detailed routing exist.
      - `top-t10 <top-t10.rst>`_
    * - T10
      - S8's views, skid at ``meta_ready``, budgets from the mean, leaves at their sinks, grid halo (commit ``4c02682``)
-     - routed; ECO stopped in its route (DRT-1231, then 2,215 violations); finished without the ECO
-     - -55.4 (global route, after the last balance); -127.3 on the ECO's extraction
-     - 
-     - -3.8 (global route); -13.0 on the ECO's extraction
+     - final without the ECO (its route stopped: DRT-1231, then 2,215 violations); ``signoff run --record`` in full: SIGNOFF FAIL, 24 pass
+     - -80.7 signed off (-55.4 global route, after the last balance)
+     - -2,782
+     - -13.0 (fast, between bus stages)
      - 0
-     - 0 after detailed routing (1 h 09 min, 10 threads)
-     - 60 lockups; slice pins 692.4 to 708.4 ps on global-route parasitics
+     - 0 after detailed routing (1 h 09 min, 10 threads); drc and lvs pass
+     - port skew 37.2 ps (pass); 60 lockups; power and IR without slice power (levels found no run on the slice's rewritten GDS)
      - `top-t10 <top-t10.rst>`_
 
 The pictures ``cce_slice_placed.png`` (run S4, placed), ``cce_slice_routed.png``
