@@ -104,3 +104,11 @@ windows, as the deck samples them.
    * - power of the workload
      - 46.9 mW
      - 46.9 mW
+
+The strip's run T10 later had make run the slice's ECO and final stages
+again, because ``eco.tcl`` had changed in its strip-only part. They found
+nothing to repair and wrote the same database (its ``final.odb`` hash is
+unchanged) but a new GDS, which the strip's ``levels`` check did not accept
+as judged. ``signoff run signoff/cce_slice.toml --record -j 12`` then ran
+in full on the GDS in place and again gave SIGNOFF PASS with 27 checks and
+the same figures.

@@ -24,7 +24,8 @@ The design is **not signed off**. The slice is.
   +50.3 ps of setup and +11.9 ps of hold in every mode and corner, IR drop
   0.349% against its 0.4% share, DRC and LVS. `make signoff-slice
   SIGNOFF_ARGS="--record -j 4"` ran it in full on the files of commit
-  `00b9aca`, and `runs/signoff.csv` holds its figures.
+  `00b9aca`, and again on its GDS as written for T10 (below) with the same
+  figures, which `runs/signoff.csv` holds.
 - The strip (run T10, on the views of S8) was routed with no violation and
   finished without its ECO stage, whose own route stopped (DRT-1231, then
   2,215 violations in its first iteration, as in run T8). The full sign-off
@@ -39,7 +40,8 @@ The design is **not signed off**. The slice is.
   slice power, so that run's power (11.3 mW) and IR drop (0.664% VDD,
   0.880% VSS) leave the slices out and are no result; see LEVELS_NOTE. Open are setup (-80.7 ps from
   `meta_ready` into the coalescer's output register, behind three hold
-  buffers that the ECO would have removed or resized), hold (-13.0 ps at the
+  buffers from the tree stage; the ECO's repairs had reached +1.3 ps on
+  their own extraction), hold (-13.0 ps at the
   fast corner between bus stages), clock slew at one bus-stage flop
   (70.3 ps against 60) and 16 slew pins.
 - The project's own checks ran on T10's and S8's final databases: scan
