@@ -247,7 +247,7 @@ are given once global and detailed routing exist.
      - -13.0 (fast, between bus stages)
      - 0
      - 0 after detailed routing (1 h 09 min, 10 threads); drc and lvs pass
-     - port skew 37.2 ps (pass); 60 lockups; power and IR without slice power (levels found no run on the slice's rewritten GDS)
+     - port skew 37.2 ps (pass); 60 lockups; IR 1.713% VDD, 1.612% VSS and levels pass in a run of their own after the slice's run on its rewritten GDS
      - `top-t10 <top-t10.rst>`_
 
 The pictures ``cce_slice_placed.png`` (run S4, placed), ``cce_slice_routed.png``

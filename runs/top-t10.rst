@@ -155,7 +155,18 @@ GDS written again differs from the one that S8's sign-off judged, though
 the database is the same (its ``final.odb`` hash is unchanged). With no
 accepted slice run, the top took no slice power: the run's power (11.3 mW)
 and IR drop (0.664% on VDD, 0.880% on VSS) leave the slices out and are no
-result. The ``ir`` check's pending row stays for that reason.
+result. After the slice's run had been repeated on the GDS in place
+(``runs/slice-s8.rst``), ``signoff run signoff/vyatka_cce.toml --only
+levels,power,ir`` on the same strip passed all three::
+
+    levels cce_slice pass build/signoff/cce_slice/report.json says PASS
+    drop/VDD pass 1.713 % (at most 2), 12 mV at g_slice[7].u_slice (1062.94, 104.097)
+    drop/VSS pass 1.6119 % (at most 2), 11.3 mV at g_slice[5].u_slice (789.048, 103.713)
+    power total pass 386.2 mW on the run test=workload, mode func, corner TT
+
+Both failed only because their pending rows still stood, and the rows are
+gone. The VSS row of the south band (7.15% in T9b) no longer shows: the
+worst point of each rail is now at a slice, the M8 run to its bump column.
 
 Own checks
 ----------

@@ -37,8 +37,11 @@ The design is **not signed off**. The slice is.
   sign-off, because `eco.tcl` had changed in a part that only the strip
   runs, and wrote a new GDS from the same database (the hash of its
   `final.odb` is unchanged). Without an accepted slice run the top took no
-  slice power, so that run's power (11.3 mW) and IR drop (0.664% VDD,
-  0.880% VSS) leave the slices out and are no result; see LEVELS_NOTE. Open are setup (-80.7 ps from
+  slice power, so that run's power (11.3 mW) and IR drop leave the slices
+  out. Once the slice's run had judged the GDS in place, `signoff run
+  --only levels,power,ir` on the same strip passed all three: IR 1.713% on
+  VDD and 1.612% on VSS against 2.0% (the south band's VSS row is gone),
+  386.2 mW. Open are setup (-80.7 ps from
   `meta_ready` into the coalescer's output register, behind three hold
   buffers from the tree stage; the ECO's repairs had reached +1.3 ps on
   their own extraction), hold (-13.0 ps at the
@@ -75,7 +78,7 @@ own checks ran at `6d07fce`. Each figure names its run, and `runs/runs.rst` list
 | channels between slices | at most 10 um | 8.6 um | T10 |
 | scan chains | 8 per slice, 4 at the top, within 5% | 1,144 to 1,145 flops per slice chain, 961 to 962 at the top with 60 lockup latches; all 68 shift on the final netlists | S8, T10 |
 | memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, stuck bits read back with their macro | T10 with S8 |
-| static IR drop | 2.0% top plus 0.4% slice | slice 0.349% on VDD, 0.280% on VSS; strip IR_RESULT | S8, T10 |
+| static IR drop | 2.0% top plus 0.4% slice | slice 0.349% on VDD, 0.280% on VSS; strip 1.713% on VDD at slice 7, 1.612% on VSS (`--only levels,power,ir`) | S8, T10 |
 | static IR drop in scan shift | 2.4% for both levels | 0.490% on VDD (slice 0.105%, top 0.386%), extracted parasitics (`scripts/ir_shift.sh`) | T10 with S8 |
 | mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% lines and branches | S8, T10, CI |
 
