@@ -66,12 +66,12 @@ own checks ran at `6d07fce`. Each figure names its run, and `runs/runs.rst` list
 | slice hold | met at slow and fast | +11.9 ps | S8 |
 | core clock, slow corner, strip | 1.0 GHz | -80.7 ps from `meta_ready` into the coalescer, 54 endpoints; `rb_valid` no longer fails | T10 |
 | strip hold | met at slow and fast | -13.0 ps at the fast corner between bus stages (36 endpoints) | T10 |
-| port skew, strip | 5% of the period | passes (sign-off `clocks`) | T10 |
+| port skew, strip | 5% of the period | 37.2 ps at the slow corner (sign-off `clocks`) | T10 |
 | skew across a slice boundary | 30 ps, flat timing | 67.4 ps at the slow corner (`scripts/flat_timing.sh`, FAIL) | T10 with S8 |
 | strip throughput | at least 128 GB/s | 128.02 GB/s | bench test=workload |
 | first-beat latency | at most 20 cycles | 16 cycles | bench test=workload |
 | slice size, `HISTORY_ENTRIES` 8 to 16 | about 27,000 instances | 48,740 cells at 8 entries (1.8 times) | S8 |
-| top's own logic | about 14,000 instances | 19,604 cells routed, most of the rest hold buffers for TCK | T10 |
+| top's own logic | about 14,000 instances | 10,669 cells after synthesis, 19,604 routed, most of the rest hold buffers for TCK | T10 |
 | SLVT share | at most 28% of the strip | 18.7% (slice 19.1%, top 10.2%), `scripts/check_strip.py` | T10 with S8 |
 | slice starting utilization | 54% | 53.7% (die 128.304 x 168.48 um) | S8 |
 | strip outline | about 6:1 | 1,128.2 x 194.48 um, 5.80:1 | T10 |
@@ -80,7 +80,7 @@ own checks ran at `6d07fce`. Each figure names its run, and `runs/runs.rst` list
 | memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, stuck bits read back with their macro | T10 with S8 |
 | static IR drop | 2.0% top plus 0.4% slice | slice 0.349% on VDD, 0.280% on VSS; strip 1.713% on VDD at slice 7, 1.612% on VSS (`--only levels,power,ir`) | S8, T10 |
 | static IR drop in scan shift | 2.4% for both levels | 0.490% on VDD (slice 0.105%, top 0.386%), extracted parasitics (`scripts/ir_shift.sh`) | T10 with S8 |
-| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% lines and branches | S8, T10, CI |
+| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% of lines, 99.7% of branches | S8, T10, CI |
 
 ## RTL freeze
 
@@ -117,7 +117,7 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - Flat timing (own check): setup -85.9 ps and hold -13.0 ps, as above, and
   67.4 ps of skew between the strip's and the slices' port registers
   against 30 (T9b 84.5). The slice's own port registers spread over about
-  50 ps, and the reset reaches 292 of them in each slice.
+  50 ps, and the reset reaches 292 of them in each slice (T9b's pairs).
 - The slice is 1.8 times its planned size with the smallest history
   (`runs/slice-size.rst`).
 - Survivors of the mutants that cannot show at the strip's ports are listed
