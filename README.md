@@ -80,7 +80,7 @@ own checks ran at `6d07fce`. Each figure names its run, and `runs/runs.rst` list
 | memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, stuck bits read back with their macro | T10 with S8 |
 | static IR drop | 2.0% top plus 0.4% slice | slice 0.349% on VDD, 0.280% on VSS; strip 1.713% on VDD at slice 7, 1.612% on VSS (`--only levels,power,ir`) | S8, T10 |
 | static IR drop in scan shift | 2.4% for both levels | 0.490% on VDD (slice 0.105%, top 0.386%), extracted parasitics (`scripts/ir_shift.sh`) | T10 with S8 |
-| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); 100% of lines, 99.7% of branches | S8, T10, CI |
+| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%); lines 100% at both levels, branches 100% (slice) and 99.7% (top) | S8, T10, CI |
 
 ## RTL freeze
 
