@@ -459,16 +459,18 @@ sim-bist-netlist: $(SLICE)/final.gds $(TOP)/final.gds
 	$(NETLIST_SIM) bist --work build/netlist_sim/bist
 
 # The same runs on bad inputs, which they must refuse: slice chain 2 with one
-# flop bypassed (so chain 2 of every slice), and a fault in macro 1 of slice 3
-# checked against a map that names macro 2
+# flop bypassed (so chain 2 of every slice) and a shift cycle of 5 ns, under
+# the 10 ns at which the flow times scan_en, and a fault in macro 1 of slice
+# 3 checked against a map that names macro 2
 sim-scan-netlist-bad: $(SLICE)/final.gds $(TOP)/final.gds
 	mkdir -p build/netlist_sim
 	if $(NETLIST_SIM) scan --slice-chains $(SLICE)/scan_chains.txt --top-chains $(TOP)/scan_chains.txt \
-	    --break-chain slice,2 --work build/netlist_sim/scan_bad > build/netlist_sim/scan_bad.log 2>&1; then \
+	    --break-chain slice,2 --shift-period 5 --work build/netlist_sim/scan_bad > build/netlist_sim/scan_bad.log 2>&1; then \
 	    echo "netlist_sim.py passed a chain with a bypassed flop"; exit 1; fi
 	grep "^broken chain 2 of cce_slice" build/netlist_sim/scan_bad.log
 	grep -A3 -E "^ +58 +slice 7 .* FAIL$$" build/netlist_sim/scan_bad.log | grep "simulation: measured"
 	grep "SCAN NETLIST FAIL: 8 of 68 chains failed" build/netlist_sim/scan_bad.log
+	grep "^FAIL scan_en changed within a clk cycle of 5.0 ns" build/netlist_sim/scan_bad.log
 sim-bist-netlist-bad: $(SLICE)/final.gds $(TOP)/final.gds
 	mkdir -p build/netlist_sim
 	if $(NETLIST_SIM) bist --fault 3,1,17 --expect 3,2 --work build/netlist_sim/bist_bad \

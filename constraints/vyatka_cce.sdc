@@ -85,12 +85,8 @@ switch $top_mode {
     }
     flow {
         # Implementation only: scan_en stays free so that the scan paths get
-        # hold repair.
+        # hold repair, and its setup is timed at the shift cycle (below).
         hold_register 0 {u_tap/test_mode*} ;# scan_out held low as in func
-        # scan_en changes only in shift, whose 10 ns cycle sign-off times,
-        # so its setup at the core clock is not worth repair time here. Its
-        # hold does not depend on the period and is repaired.
-        set_false_path -setup -from [get_ports scan_en]
     }
 }
 
@@ -115,7 +111,18 @@ proc port_reference {clock} {
     lassign [::clock_arrival::measure $clock] name pins means
     set values [lmap mean [dict values $means] {sta::time_sta_ui $mean}]
     if {[llength $values] == 1} {
-        set mean [lindex $values 0]
+        # The strip's own registers only, as in the strip's sign-off, where
+        # the slices are blocks. In flat timing the slices' registers are
+        # leaf cells too, and their later mean moved every port budget of
+        # run T11's flat check away from the sign-off's (-9.2 ps of hold on
+        # meta_data at the fast corner).
+        set own {}
+        dict for {pin corners} $pins {
+            if {![string match {g_slice\[*\].u_slice/*} [get_full_name $pin]]} {
+                lappend own [lindex [dict values $corners] 0]
+            }
+        }
+        set mean [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]]
         return [dict create words [list -clock $clock] input_max $mean input_min $mean output_max [expr {-$mean}] output_min [expr {-$mean}]]
     }
     set words [at_mean_arrival $clock]
@@ -126,8 +133,8 @@ proc port_reference {clock} {
     set fast [expr {(1.0 - $::early_derate) * [tcl::mathfunc::min {*}$values]}]
     return [dict create words $words input_max [expr {-$slow}] input_min $fast output_max [expr {-$slow}] output_min $fast]
 }
-proc input_budget {reference side ps ports} {
-    set_input_delay {*}[dict get $reference words] $side [expr {$ps + [dict get $reference input_[string range $side 1 end]]}] $ports
+proc input_budget {reference side ps ports args} {
+    set_input_delay {*}[dict get $reference words] $side [expr {$ps + [dict get $reference input_[string range $side 1 end]]}] {*}$args $ports
 }
 proc output_budget {reference side ps ports} {
     set_output_delay {*}[dict get $reference words] $side [expr {$ps + [dict get $reference output_[string range $side 1 end]]}] $ports
@@ -179,7 +186,7 @@ set_output_delay -clock tck -min 0 [get_ports tdo]
 
 # Scan, south edge below each slice and the west region. Outside shift,
 # scan_out is held low by test_mode.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 input_budget $core_clock -max [top_outside 450 $core_period] $scan_inputs
 input_budget $core_clock -min 0 $scan_inputs
 output_budget $core_clock -max [top_outside 400 $core_period] [get_ports {scan_out[*]}]
@@ -189,6 +196,58 @@ if {$top_mode ne "shift"} {
     # outside shift; the liberty's SI check ignores the case, so its setup
     # is cut here and its hold kept.
     set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
+# Scan enable, in shift and in the flow. The tester changes scan_en only
+# between shift cycles, with clk and hclk both at 10 ns, so the scan flops
+# and clock gates of each clock take it against their own clock. A change
+# timed from one clock's edge to the other's flops is no path, and is cut in
+# both directions; without that, the crossing bound of one core period
+# below applied to the register block's scan flops (run T11, -5.2 ns).
+set scan_enable [get_ports scan_en]
+if {$top_mode in {func bist}} {
+    input_budget $core_clock -max 450 $scan_enable
+    input_budget $core_clock -min 0 $scan_enable
+} else {
+    set shift_outside 4000 ;# 40% of the 10 ns shift period
+    input_budget $core_clock -min 0 $scan_enable
+    input_budget $fabric_clock -min 0 $scan_enable -add_delay
+    if {$top_mode eq "shift"} {
+        input_budget $core_clock -max $shift_outside $scan_enable -add_delay
+        input_budget $fabric_clock -max $shift_outside $scan_enable -add_delay
+    } else {
+        # The flow runs the clocks at their functional periods. scan_en is
+        # timed there at the shift cycle, by a multicycle of the period
+        # ratio, with the shift budget and the difference between the shift
+        # and functional setup uncertainties outside, so that the flow
+        # repairs the setup that sign-off checks in shift (run T11: about
+        # 3.3 ns of slew buffers along the south band, -727 ps into slice
+        # 7). The netlist scan bench asserts that scan_en changes only
+        # between clk edges 10 ns apart.
+        input_budget $core_clock -max [expr {$shift_outside + 300 - $core_setup_uncertainty}] $scan_enable -add_delay
+        input_budget $fabric_clock -max [expr {$shift_outside + 300 - $fabric_setup_uncertainty}] $scan_enable -add_delay
+        set_multicycle_path -setup 10 -from $scan_enable -to [get_clocks clk]
+        set_multicycle_path -hold 9 -from $scan_enable -to [get_clocks clk]
+        set_multicycle_path -setup 4 -from $scan_enable -to [get_clocks hclk]
+        set_multicycle_path -hold 3 -from $scan_enable -to [get_clocks hclk]
+    }
+    set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk] ;# each clock against its own, as above
+    set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk] ;# each clock against its own, as above
+}
+
+# Inputs that end in a slice, in the flow only. Flat timing derates the
+# slice's own clock tree by 5% on the capture side of their hold checks,
+# which the slice's timing view leaves out, and read them 10 to 12 ps worse
+# than the strip's sign-off (run T11: scan_in[54] into slice 6 at -20.4 ps
+# flat, -10.2 ps at sign-off). The flow repairs their hold with 12 ps more.
+if {$top_mode eq "flow"} {
+    set slice_inputs [get_ports {rb_valid[*] rb_data[*] cs_ready[*]}]
+    foreach port [get_ports {scan_in[*]}] {
+        if {[regexp {\[([0-9]+)\]} [get_full_name $port] -> bit] && $bit < 64} {
+            lappend slice_inputs $port
+        }
+    }
+    input_budget $core_clock -min -12 $slice_inputs
 }
 
 # Slice scan outputs outside shift

@@ -459,8 +459,21 @@ slow corner (SS, 0.63 V, 100 C) and hold at both corners, with 5% OCV.
 In ``shift`` the scan enable is not held, so its change is timed to every
 scan flop's SE pin and every clock gate's test enable within the shift cycle
 at the slow corner and for hold at the fast one, with the scan ports' shift
-budget of 40% of the period. The flow's own mode keeps only the setup of
-``scan_en`` out of repair at the core clock and repairs its hold.
+budget of 40% of the period. Each clock's scan flops take ``scan_en``
+against their own clock, because the tester changes it only between shift
+cycles of both ``clk`` and ``hclk``, so a change timed from one of them to
+the other's flops is cut in both directions. The flow runs the clocks at
+their functional periods, so its own mode times ``scan_en`` at the shift
+cycle by a multicycle of 10 core or 4 fabric periods, with the shift budget
+outside. The scan shift bench on the final netlist asserts that ``scan_en``
+changes only between ``clk`` edges at least 10 ns apart.
+
+The flow's mode also repairs the hold of the inputs that end in a slice
+(``rb_valid``, ``rb_data``, ``cs_ready`` and the slice chains' ``scan_in``)
+with 12 ps more than the budget asks. Flat timing derates the slice's own
+clock tree on the capture side of these checks, which the slice's timing
+view does not carry, and reads them 10 to 12 ps worse than the strip's
+sign-off.
 
 ``test_mode`` is not a pin. It is 1 while SCAN_MODE is the TAP's current
 instruction. Outside test mode ``scan_out`` is held low by ``test_mode``, and
@@ -932,9 +945,11 @@ write data have (970 - 50) / 1.05 - 80 = 796 ps, about 800 ps, to reach the
 address and data pins.
 
 Port budgets at the strip. A port's outside delay counts from the mean clock
-arrival at the strip's registers, about 0.9 ns at the slow corner. Sign-off
-and flat timing time one corner a session and set that mean as a number, so
-the launch or capture outside takes no derate. The flow's repairs time both
+arrival at the strip's own registers, about 0.9 ns at the slow corner.
+Sign-off and flat timing time one corner a session and set that mean as a
+number, so the launch or capture outside takes no derate. Flat timing leaves
+the slices' registers out of the mean, as sign-off does with the slices as
+blocks, so both time the ports against the same reference. The flow's repairs time both
 corners in one session, where one number cannot serve both, so they count
 from the register nearest the mean and take its derate back out of the
 value: 5% of the slow corner's mean comes off each ``-max`` and 5% of the

@@ -198,7 +198,10 @@ source and in phase, because every top chain passes from ``hclk`` flops to
 afterwards. The scan ports are timed in shift only, with 40% of the 10 ns
 period outside the strip: ``scan_in`` may change up to 4 ns after the clock
 edge at the strip's registers, and ``scan_out`` is valid from 4 ns before the
-next edge. Each chain ends in a lockup latch that is open while the clock is
+next edge. ``scan_en`` has the same 4 ns outside and must change only
+between shift cycles, with ``clk`` and ``hclk`` edges at least 10 ns apart
+on either side of the change, because its tree is timed at the shift cycle
+and not at the functional clock. Each chain ends in a lockup latch that is open while the clock is
 low, so ``scan_out`` moves after the falling edge of ``clk`` and is strobed in
 the low phase, before the next rising edge.
 

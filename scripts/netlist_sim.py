@@ -381,7 +381,7 @@ def scan(arguments):
             handle.write(f"{index} {chain['flops']} {chain['invert']}\n")
 
     sources = [macro_shells(work), models, slice_path, top_path, os.path.join(ROOT, "tb", "netlist", "scan_tb.sv")]
-    plusargs = [f"+expected={expected_path}", f"+seed={arguments.seed}"]
+    plusargs = [f"+expected={expected_path}", f"+seed={arguments.seed}", f"+shift_period={arguments.shift_period}"]
     lines, build_time, run_time = build_and_run(arguments.simulator, "scan_tb", sources, plusargs, work,
                                                 arguments.threads, arguments.timeout)
 
@@ -521,6 +521,7 @@ def main():
     parser.add_argument("--top-chains", help="the top's scan_chains.txt (scan)")
     parser.add_argument("--break-chain", help="slice,CHAIN or top,CHAIN: bypass one flop of that chain in a copy "
                         "of the netlist (scan)")
+    parser.add_argument("--shift-period", type=float, default=10.0, help="clk period in ns while shifting (scan)")
     parser.add_argument("--fault", default="3,1,17", help="SLICE,MACRO[,BIT] of the stuck-at-1 read bit (bist)")
     parser.add_argument("--expect", help="SLICE,MACRO that the fail map must name, the fault's own by default (bist)")
     parser.add_argument("--no-fault", action="store_true", help="leave the second run without a fault (bist)")

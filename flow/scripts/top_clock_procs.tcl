@@ -148,10 +148,22 @@ proc balance_leaves {slice_latency {estimate 1}} {
     set ports [port_registers]
     foreach record [register_arrivals $slice_latency $estimate] {
         lassign $record tap path arrival target pin
-        if {$path eq {} || ![dict exists $ports $pin]} {
+        if {$path eq {}} {
             continue
         }
-        dict lappend sums [lindex $path 0] [expr {$target - $lead - $arrival}]
+        # The bus-stage registers of each slice go to the target itself,
+        # since it is the mean arrival of the slice registers that they
+        # exchange data with. Their tap's mean alone left slice 0's BIST
+        # stage 25 ps ahead of the slice, and flat timing's boundary skew
+        # at 34.3 ps (run T11).
+        if {[dict exists $ports $pin]} {
+            set offset [expr {$target - $lead - $arrival}]
+        } elseif {[regexp {^g_slice\\?\[[0-9]+\\?\]\.u_[a-z]+_stage/} $pin]} {
+            set offset [expr {$target - $arrival}]
+        } else {
+            continue
+        }
+        dict lappend sums [lindex $path 0] $offset
         dict set paths [lindex $path 0] $path
     }
 

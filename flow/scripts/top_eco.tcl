@@ -18,3 +18,8 @@ if {$spread > 20.0} {
 # Hold buffers of the tree stage on paths that now miss setup
 source [file join [file dirname [info script]] top_repair_procs.tcl]
 incr ::level_edits [llength [remove_spare_hold_buffers 5]]
+
+# Hold is repaired to 12 ps here, not to 0. The strip's full route after
+# the edits took up to 17 ps of hold from long input paths along the south
+# band, which the ECO had left at 0 or more (run T11: -10.2 ps at sign-off).
+set ::hold_margin 12

@@ -4,7 +4,7 @@
 module scan_tb;
   localparam int CHAINS = 68;
   localparam int MAX_CYCLES = 8192;
-  localparam real SHIFT_PERIOD = 10.0;
+  localparam real SCAN_ENABLE_CYCLE = 10.0;
   localparam real TCK_PERIOD = 20.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
@@ -84,6 +84,23 @@ module scan_tb;
 
   int errors;
 
+  // Shift period, 10 ns unless a run asks for another
+  real shift_period = 10.0;
+
+  // The flow times scan_en at the shift cycle, so it must change only
+  // between clk edges at least 10 ns apart
+  realtime last_clk_edge = -1.0;
+  logic last_scan_en;
+  always @(posedge clk) begin
+    if (last_clk_edge >= 0.0 && scan_en !== last_scan_en && $realtime - last_clk_edge < SCAN_ENABLE_CYCLE) begin
+      $display("FAIL scan_en changed within a clk cycle of %0.1f ns, shorter than the %0.1f ns shift cycle",
+               $realtime - last_clk_edge, SCAN_ENABLE_CYCLE);
+      errors++;
+    end
+    last_clk_edge = $realtime;
+    last_scan_en = scan_en;
+  end
+
   // Expected chains
   int chain_length [CHAINS];
   bit chain_invert [CHAINS];
@@ -128,9 +145,9 @@ module scan_tb;
 
   task automatic shift_clock(int count);
     repeat (count) begin
-      #(SHIFT_PERIOD * 0.5);
+      #(shift_period * 0.5);
       clk = 1'b1;
-      #(SHIFT_PERIOD * 0.5);
+      #(shift_period * 0.5);
       clk = 1'b0;
     end
   endtask
@@ -238,6 +255,7 @@ module scan_tb;
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("shift_period=%f", shift_period));
     for (int c = 0; c < CHAINS; c++) begin
       state[c] = 32'h9E3779B9 * (c + 1) ^ seed;
       if (state[c] == 0) begin
@@ -256,7 +274,7 @@ module scan_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     shift_clock(CORE_RESET_CYCLES + FABRIC_RESET_CYCLES);
-    #(SHIFT_PERIOD * 0.25);
+    #(shift_period * 0.25);
     rst_n = 1'b1;
     hresetn = 1'b1;
     shift_clock(8);
@@ -265,19 +283,19 @@ module scan_tb;
     scan_en = 1'b1;
     shift_clock(1);
     for (int k = 0; k < cycles; k++) begin
-      #(SHIFT_PERIOD * 0.25);
+      #(shift_period * 0.25);
       for (int c = 0; c < CHAINS; c++) begin
         state[c] = next_state(state[c]);
         sent[c][k] = state[c][0];
         scan_in[c] = state[c][0];
       end
-      #(SHIFT_PERIOD * 0.2);
+      #(shift_period * 0.2);
       for (int c = 0; c < CHAINS; c++) begin
         seen[c][k] = scan_out[c];
       end
-      #(SHIFT_PERIOD * 0.05);
+      #(shift_period * 0.05);
       clk = 1'b1;
-      #(SHIFT_PERIOD * 0.5);
+      #(shift_period * 0.5);
       clk = 1'b0;
     end
 
@@ -321,7 +339,7 @@ module scan_tb;
     // Leaving SCAN_MODE holds scan_out low
     tap_load(IR_IDCODE);
     shift_clock(2);
-    #(SHIFT_PERIOD * 0.45);
+    #(shift_period * 0.45);
     if (scan_out !== '0) begin
       $display("FAIL scan_out %017h after SCAN_MODE was left, expected all low", scan_out);
       errors++;
