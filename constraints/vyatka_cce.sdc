@@ -210,26 +210,34 @@ if {$top_mode in {func bist}} {
     input_budget $core_clock -min 0 $scan_enable
 } else {
     set shift_outside 4000 ;# 40% of the 10 ns shift period
-    input_budget $core_clock -min 0 $scan_enable
-    input_budget $fabric_clock -min 0 $scan_enable -add_delay
+    # The register block's scan flops take scan_en against hclk only in
+    # sessions of one corner (sign-off, flat timing), where the port
+    # reference is a number. In the flow's sessions of two corners it is a
+    # register's clock pin, and a later reading of these constraints without
+    # the second clock replaced that delay, whose reference pin OpenSTA then
+    # read after it was deleted (run T12's global-route stage stopped on
+    # ORD-2018). Those flops sit beside the west pins.
+    set fabric_reference [expr {"-reference_pin" ni [dict get $fabric_clock words]}]
     if {$top_mode eq "shift"} {
-        input_budget $core_clock -max $shift_outside $scan_enable -add_delay
-        input_budget $fabric_clock -max $shift_outside $scan_enable -add_delay
+        input_budget $core_clock -min 0 $scan_enable
+        input_budget $core_clock -max $shift_outside $scan_enable
+        if {$fabric_reference} {
+            input_budget $fabric_clock -min 0 $scan_enable -add_delay
+            input_budget $fabric_clock -max $shift_outside $scan_enable -add_delay
+        }
     } else {
         # The flow runs the clocks at their functional periods. scan_en is
-        # timed there at the shift cycle, by a multicycle of the period
-        # ratio, with the shift budget and the difference between the shift
-        # and functional setup uncertainties outside, so that the flow
-        # repairs the setup that sign-off checks in shift (run T11: about
-        # 3.3 ns of slew buffers along the south band, -727 ps into slice
-        # 7). The netlist scan bench asserts that scan_en changes only
-        # between clk edges 10 ns apart.
-        input_budget $core_clock -max [expr {$shift_outside + 300 - $core_setup_uncertainty}] $scan_enable -add_delay
-        input_budget $fabric_clock -max [expr {$shift_outside + 300 - $fabric_setup_uncertainty}] $scan_enable -add_delay
+        # timed there at the shift cycle, by a multicycle of 10, with the
+        # shift budget and the difference between the shift and functional
+        # setup uncertainties outside, so that the flow repairs the setup
+        # that sign-off checks in shift (run T11: about 3.3 ns of slew
+        # buffers along the south band, -727 ps into slice 7). The netlist
+        # scan bench asserts that scan_en changes only between clk edges
+        # 10 ns apart.
+        input_budget $core_clock -min 0 $scan_enable
+        input_budget $core_clock -max [expr {$shift_outside + 300 - $core_setup_uncertainty}] $scan_enable
         set_multicycle_path -setup 10 -from $scan_enable -to [get_clocks clk]
         set_multicycle_path -hold 9 -from $scan_enable -to [get_clocks clk]
-        set_multicycle_path -setup 4 -from $scan_enable -to [get_clocks hclk]
-        set_multicycle_path -hold 3 -from $scan_enable -to [get_clocks hclk]
     }
     set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk] ;# each clock against its own, as above
     set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk] ;# each clock against its own, as above
