@@ -198,49 +198,35 @@ if {$top_mode ne "shift"} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
-# Scan enable, in shift and in the flow. The tester changes scan_en only
-# between shift cycles, with clk and hclk both at 10 ns, so the scan flops
-# and clock gates of each clock take it against their own clock. A change
-# timed from one clock's edge to the other's flops is no path, and is cut in
-# both directions; without that, the crossing bound of one core period
-# below applied to the register block's scan flops (run T11, -5.2 ns).
+# Scan enable. The tester changes scan_en only between shift cycles, with
+# clk and hclk both at 10 ns, and its budget in shift is 40% of that cycle
+# against the core clock. The register block's hclk scan flops take it as a
+# crossing, under the bound of one core period below, which a 4 ns budget
+# outside cannot meet (run T11: -5.2 ns). A second reference against hclk
+# makes every core-clock scan flop a crossing instead, and a full false
+# path leaves the crossing unbounded, so the miss stands in shift.
 set scan_enable [get_ports scan_en]
 if {$top_mode in {func bist}} {
     input_budget $core_clock -max 450 $scan_enable
     input_budget $core_clock -min 0 $scan_enable
+} elseif {$top_mode eq "shift"} {
+    input_budget $core_clock -max 4000 $scan_enable
+    input_budget $core_clock -min 0 $scan_enable
 } else {
-    set shift_outside 4000 ;# 40% of the 10 ns shift period
-    # The register block's scan flops take scan_en against hclk only in
-    # sessions of one corner (sign-off, flat timing), where the port
-    # reference is a number. In the flow's sessions of two corners it is a
-    # register's clock pin, and a later reading of these constraints without
-    # the second clock replaced that delay, whose reference pin OpenSTA then
-    # read after it was deleted (run T12's global-route stage stopped on
-    # ORD-2018). Those flops sit beside the west pins.
-    set fabric_reference [expr {"-reference_pin" ni [dict get $fabric_clock words]}]
-    if {$top_mode eq "shift"} {
-        input_budget $core_clock -min 0 $scan_enable
-        input_budget $core_clock -max $shift_outside $scan_enable
-        if {$fabric_reference} {
-            input_budget $fabric_clock -min 0 $scan_enable -add_delay
-            input_budget $fabric_clock -max $shift_outside $scan_enable -add_delay
-        }
-    } else {
-        # The flow runs the clocks at their functional periods. scan_en is
-        # timed there at the shift cycle, by a multicycle of 10, with the
-        # shift budget and the difference between the shift and functional
-        # setup uncertainties outside, so that the flow repairs the setup
-        # that sign-off checks in shift (run T11: about 3.3 ns of slew
-        # buffers along the south band, -727 ps into slice 7). The netlist
-        # scan bench asserts that scan_en changes only between clk edges
-        # 10 ns apart.
-        input_budget $core_clock -min 0 $scan_enable
-        input_budget $core_clock -max [expr {$shift_outside + 300 - $core_setup_uncertainty}] $scan_enable
-        set_multicycle_path -setup 10 -from $scan_enable -to [get_clocks clk]
-        set_multicycle_path -hold 9 -from $scan_enable -to [get_clocks clk]
-    }
-    set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks hclk] ;# each clock against its own, as above
-    set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks clk] ;# each clock against its own, as above
+    # The flow runs the clocks at their functional periods. scan_en is
+    # timed there at the shift cycle, by a multicycle of 10, with the shift
+    # budget and the difference between the shift and functional setup
+    # uncertainties outside, so that the flow repairs the setup that
+    # sign-off checks in shift (run T11: about 3.3 ns of slew buffers along
+    # the south band, -727 ps into slice 7). The netlist scan bench asserts
+    # that scan_en changes only between clk edges 10 ns apart. The crossing
+    # into the register block's scan flops is left out of repair, because
+    # no repair can meet it (above).
+    input_budget $core_clock -max [expr {4000 + 300 - $core_setup_uncertainty}] $scan_enable
+    input_budget $core_clock -min 0 $scan_enable
+    set_multicycle_path -setup 10 -from $scan_enable -to [get_clocks clk]
+    set_multicycle_path -hold 9 -from $scan_enable -to [get_clocks clk]
+    set_false_path -from $scan_enable -to [get_clocks hclk] ;# flow only, as above
 }
 
 # Inputs that end in a slice, in the flow only. Flat timing derates the

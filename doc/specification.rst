@@ -459,14 +459,17 @@ slow corner (SS, 0.63 V, 100 C) and hold at both corners, with 5% OCV.
 In ``shift`` the scan enable is not held, so its change is timed to every
 scan flop's SE pin and every clock gate's test enable within the shift cycle
 at the slow corner and for hold at the fast one, with the scan ports' shift
-budget of 40% of the period. Each clock's scan flops take ``scan_en``
-against their own clock, because the tester changes it only between shift
-cycles of both ``clk`` and ``hclk``, so a change timed from one of them to
-the other's flops is cut in both directions. The flow runs the clocks at
-their functional periods, so its own mode times ``scan_en`` at the shift
-cycle by a multicycle of 10 core or 4 fabric periods, with the shift budget
-outside. The scan shift bench on the final netlist asserts that ``scan_en``
-changes only between ``clk`` edges at least 10 ns apart.
+budget of 40% of the period against the core clock. The register block's
+scan flops take it on ``hclk``, as a crossing under the bound of one core
+period, which a budget of 4 ns outside cannot meet. A second input delay
+against ``hclk`` would make every core-clock scan flop a crossing instead,
+and a false path would leave the crossing without a bound, so this miss
+stands in ``shift`` (about -5.2 ns). The flow runs the clocks at their
+functional periods, so its own mode times ``scan_en`` at the shift cycle by
+a multicycle of 10, with the shift budget outside, and leaves the crossing
+into the register block out of repair. The scan shift bench on the final
+netlist asserts that ``scan_en`` changes only between ``clk`` edges at least
+10 ns apart.
 
 The flow's mode also repairs the hold of the inputs that end in a slice
 (``rb_valid``, ``rb_data``, ``cs_ready`` and the slice chains' ``scan_in``)

@@ -299,6 +299,16 @@ are given once global and detailed routing exist.
      - 5,162 in the route's second pass when stopped
      - the gated leaf of 20 in ``u_delta`` split 10 and 10
      - `top-t11 <top-t11.rst>`_
+   * - S10
+     - slice, ECO leaf split on S9 (commit ``f11b272``), ten threads, the machine to itself
+     - final; ``signoff run --record``: SIGNOFF PASS, 28 checks
+     - +37.5 signed off
+     - 0
+     - +1.6
+     - 0
+     - 0 after the ECO's full route (six passes, 25.4 GB)
+     - clock slew 52.3 ps; port skew 14.2 ps; IR 0.262% VDD, 0.283% VSS
+     - `slice-s10 <slice-s10.rst>`_
 
 The pictures ``cce_slice_placed.png`` (run S4, placed), ``cce_slice_routed.png``
 (run S7, final, fill included), ``vyatka_cce_placed.png`` (run T6, globally
