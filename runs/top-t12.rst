@@ -73,3 +73,145 @@ inputs did not change).
    * - global route
      - 16 min 9 s
      - repair: 152 buffers, 1,867 hold buffers to the 24 ps margin; +102.1 ps setup, -2.9 ps hold after the last clock balance (31 delay buffers); no overflow
+   * - detailed route
+     - 41 min 5 s
+     - 0 violations after seven passes, 14.0 GB, beside the landing checks
+   * - ECO
+     - about 40 min
+     - before: +66.7 ps setup, -16.3 ps hold, 1 slew miss; the slices' clk pins more than 20 ps apart after the route, so the clock was balanced again (58 delay buffers, pins then from 778.1 to 792.4 ps); 37 slew buffers, 215 hold buffers to the 12 ps margin; 23,503 nets routed again, 0 violations; after, in the flow's view of ``shift``: +479.0 ps setup, -6.3 ps hold
+
+Sign-off
+--------
+
+``make -o build/vyatka_cce/final.gds -o build/vyatka_cce/floorplan.odb
+signoff-top SIGNOFF_ARGS="--record -j 8"`` ran every check on T12's final
+database with S10's views and GDS, at commit 9a76136, in 73 minutes (DRC
+60 of them)::
+
+    FAIL  electrical   19 of 20 items passed, 150 s
+            fail pending/*: nothing fails under the pending row vyatka_cce:electrical: remove the row
+    OPEN  slack        48 of 54 items passed, 152 s
+    PASS  clocks       33 of 33 items passed, 802 s
+    PASS  drc          3 of 3 items passed, 3578 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row vyatka_cce:levels: remove the row
+    SIGNOFF FAIL vyatka_cce (not signed off): 26 passed; failed: electrical, levels; open: slack
+
+``electrical`` and ``levels`` failed only on their pending rows from T11:
+no slew pin is over the limit any more, and ``levels`` now accepts S10's
+passing report. Both rows are removed, and ``signoff run --only
+electrical,levels`` on the same database, in a folder of its own, then gave
+``PASS electrical 19 of 19`` and ``PASS levels 1 of 1``. That run is no
+sign-off; the next full run judges both afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T11
+     - T12
+   * - setup, ``func`` and ``bist``, slow corner
+     - +40.9 ps
+     - +62.1 ps
+   * - hold, fast corner
+     - -10.2 ps (8 endpoints, ``scan_in`` and ``cs_ready`` into slices 6 and 7, one bus stage)
+     - -5.2 ps (1 endpoint, ``g_slice[6].u_bist_stage/stage[15]`` to ``stage[28]``)
+   * - setup, ``shift``, slow corner
+     - -5,219.5 ps (121 endpoints, ``scan_en`` into the register block)
+     - -5,012.5 ps (116 endpoints, the same crossing); the slices' ``scan_en`` paths pass
+   * - slew pins over the limit
+     - 1
+     - 0 (``electrical`` failed only on the stale pending row)
+   * - IR drop, VDD and VSS
+     - 1.71% and 1.61%
+     - 1.71% and 1.61%
+
+The hold miss is a path between two registers of slice 6's BIST bus stage,
+which the ECO's view had at 12 ps or more before its full route.
+
+Flat timing
+-----------
+
+``make flat-timing`` on T12 with S10 (six sessions, two at a time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup (ps)
+     - hold (ps)
+     - boundary skew (ps)
+   * - func and bist, slow
+     - +37.5
+     - +18.8
+     - 44.6
+   * - shift, slow
+     - -5,012.5 (115 endpoints)
+     - +18.8
+     - 44.6
+   * - func, shift and bist, fast
+     - +214.9 (shift -4,262.8)
+     - -8.9 (21 endpoints)
+     -
+
+The port reference from the strip's own registers removed the ``meta_data``
+hold misses of T11. The report names the ten worst of the 21 hold misses:
+nine from ``cs_ready[5]`` and ``cs_ready[6]`` into their slices' packers
+(-8.9 ps at worst) and the bus-stage path of the sign-off. ``scan_in[54]``,
+the worst in T11, is not among them, so the 12 ps more of hold repair on
+slice inputs served there and was not enough on ``cs_ready``. The slices' ``scan_en`` paths,
+-727 ps in T11, now pass: the flow built a tree for the shift cycle.
+
+The boundary skew grew from 34.3 to 44.6 ps. Slice 4's bus-stage
+registers arrive about 40 ps ahead of the slice's stage registers::
+
+    g_slice[4].u_slice   bist_cmd_data   996.7   1041.3   44.6  g_slice[4].u_bist_stage/q[0]$_DFF_P_/CLK -> g_slice[4].u_slice/u_bist/op_data$_DFF_P_/CLK
+    g_slice[4].u_slice   sc_code[4]     1036.7    995.1  -41.6  g_slice[4].u_slice/u_pack/sc_code[4]$_DFFE_PP_/CLK -> g_slice[4].u_code_stage/stage[4]$_DFF_P_/CLK
+
+The ECO's clock balance put tap 4 within 5 ps of its target on its own view,
+where the new buffers' nets carry placement estimates, and then routed every
+net again, clock nets included. The arrivals after that route are not the
+ones that the balance aimed at. The next step is to keep the clock nets'
+wires through the ECO's route, or to balance the bus-stage leaves again on
+the extraction after it.
+
+Own checks
+----------
+
+Each ran as its make target with the ``-o`` of the sign-off, on T12 with
+S10, at commit 9a76136.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - FAIL (above)
+   * - scan shift on the final netlists, and its bad run
+     - PASS, 68 chains (1,145 flops in every slice chain, 962 to 963 at the top); the bad run fails on the bypassed flop in chain 2 of every slice and on ``scan_en`` changing within a 5 ns cycle
+   * - March C- from the TAP on the final netlists, and its bad run
+     - PASS; the bad run fails on the fail map that names the wrong macro, through the TAP and the register block
+   * - four-state reset run, and its bad input
+     - PASS; the bad input is refused
+   * - SLVT share (``scripts/check_strip.py``)
+     - 18.7% of 481,335 cells (limit 28%)
+   * - floorplan and scan targets on the final databases
+     - 0 failures at both levels
+   * - static IR drop in scan shift
+     - PASS: 0.509% on VDD, 0.499% on VSS (slice 0.107%, top 0.403%) against 2.4%
+
+Open
+----
+
+- ``scan_en`` into the register block's hclk scan flops in ``shift``,
+  -5.0 ns: the shift budget puts 4 ns outside against the core clock and
+  the crossing bound of 1 ns then applies. The next step is to treat
+  ``clk`` and ``hclk`` as one clock in ``shift``, since the tester drives
+  both from one source, with the hold of functional crossings in capture
+  handled apart.
+- Hold at the fast corner: one bus-stage path at sign-off (-5.2 ps) and
+  ``cs_ready`` into slices 5 and 6 in flat timing (-8.9 ps).
+- Boundary skew 44.6 ps in flat timing, from the ECO's clock balance and
+  the full route after it.
+
