@@ -188,9 +188,9 @@ S10"`, with `-o` on the strip's final and floorplan stages): 33 files, three
 sessions of one thread at a time, at commit `9a76136` with the records of
 these runs not yet committed.
 
-The test command is `bash .ci/run`. It took 28 min 28 s on a clean clone
-with an empty HOME at commit `9a76136`, at low priority beside the strip's
-ECO route on ten threads (17 min 21 s at `7faba8a` beside a sign-off). The testbench, mutants and coverage run beside the
+The test command is `bash .ci/run`. It took 21 min 11 s on a clean clone
+with an empty HOME at commit `c88af09`, with the machine otherwise idle
+(28 min 28 s at `9a76136` at low priority beside the strip's ECO route). The testbench, mutants and coverage run beside the
 slice's flow through global placement, and the top's early run reads views
 of the globally placed slice. Results go to `build/`, which may be a link to
 a cache folder.
