@@ -27,7 +27,13 @@ create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-create_clock -name hclk -period $fabric_period [get_ports hclk]
+if {$top_mode eq "shift"} {
+    # The tester drives clk and hclk from one source in scan shift, so hclk
+    # is timed as a copy of clk at its own pin, with its own tree after it.
+    create_generated_clock -name hclk -source [get_ports clk] -divide_by 1 [get_ports hclk]
+} else {
+    create_clock -name hclk -period $fabric_period [get_ports hclk]
+}
 set_clock_uncertainty -setup $fabric_setup_uncertainty [get_clocks hclk]
 set_clock_uncertainty -hold 75 [get_clocks hclk]
 
@@ -199,12 +205,11 @@ if {$top_mode ne "shift"} {
 }
 
 # Scan enable. The tester changes scan_en only between shift cycles, with
-# clk and hclk both at 10 ns, and its budget in shift is 40% of that cycle
-# against the core clock. The register block's hclk scan flops take it as a
-# crossing, under the bound of one core period below, which a 4 ns budget
-# outside cannot meet (run T11: -5.2 ns). A second reference against hclk
-# makes every core-clock scan flop a crossing instead, and a full false
-# path leaves the crossing unbounded, so the miss stands in shift.
+# clk and hclk both at 10 ns from one source, and its budget in shift is
+# 40% of that cycle against the core clock. Since hclk is clk's copy in
+# shift, the register block's scan flops take it as a path of one clock.
+# Timed as a crossing under the bound of one core period, a 4 ns budget
+# outside could not meet it (run T12: -5.0 ns).
 set scan_enable [get_ports scan_en]
 if {$top_mode in {func bist}} {
     input_budget $core_clock -max 450 $scan_enable
@@ -259,11 +264,27 @@ foreach launch {clk hclk tck} {
         if {$launch eq $capture} {
             continue
         }
+        if {$top_mode eq "shift" && "$launch $capture" in {{clk hclk} {hclk clk}}} {
+            continue
+        }
         # Every path between two clocks passes a synchronizer or a handshake
         # whose data is held stable: a bound of one core period, no hold.
         set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture] ;# crossing, as above
     }
+}
+
+# Crossings from the fabric clock in shift. With clk and hclk from one
+# source these paths are timed as if one edge launched and captured them,
+# but each ends at a flop's D input, which scan_en deselects in every shift
+# cycle, and in a capture cycle the tester pulses clk or hclk, never both.
+# Their hold is not checked in shift (run T12: 19 endpoints into
+# u_regs/meta_idle and the acknowledge synchronizers at -769 ps, because
+# the core clock's tree is about 700 ps longer than the fabric clock's).
+# Scan paths end at SI or at a lockup latch and keep their hold check.
+if {$top_mode eq "shift"} {
+    set core_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "lib_pin_name == D"]
+    set_false_path -hold -from [get_clocks hclk] -to $core_data_pins ;# D deselected in shift, one clock a capture
 }
 
 # Resets
