@@ -60,7 +60,8 @@ TOP_ROUTE_INPUTS = $(TOP)/keys/cts.key $(SCRIPTS)/top_grt_post.tcl $(SCRIPTS)/to
     $(SCRIPTS)/top_clock_eco.tcl $(SCRIPTS)/top_clock_procs.tcl
 TOP_ECO_INPUTS = $(TOP)/keys/route.key $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/top_eco.tcl \
     $(SCRIPTS)/top_clock_eco.tcl $(SCRIPTS)/top_clock_procs.tcl $(SCRIPTS)/top_clock_balance.tcl $(SCRIPTS)/top_repair_procs.tcl
-TOP_FINAL_INPUTS = $(TOP)/keys/eco.key $(SCRIPTS)/top_final_rc.tcl scripts/gds_stamp.py $(SLICE)/final.gds
+TOP_TRIM_INPUTS = $(TOP)/keys/eco.key $(SCRIPTS)/top_trim.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/top_clock_procs.tcl
+TOP_FINAL_INPUTS = $(TOP)/keys/trim.key $(SCRIPTS)/top_final_rc.tcl scripts/gds_stamp.py $(SLICE)/final.gds
 
 .PHONY: all synth floorplan place cts route final signoff clean FORCE
 all: final
@@ -111,7 +112,9 @@ $(TOP)/keys/route.key: $(TOP)/keys/cts.key FORCE
 	$(call update-key,$(TOP_ROUTE_INPUTS))
 $(TOP)/keys/eco.key: $(TOP)/keys/route.key FORCE
 	$(call update-key,$(TOP_ECO_INPUTS))
-$(TOP)/keys/final.key: $(TOP)/keys/eco.key $(SLICE)/final.gds FORCE
+$(TOP)/keys/trim.key: $(TOP)/keys/eco.key FORCE
+	$(call update-key,$(TOP_TRIM_INPUTS))
+$(TOP)/keys/final.key: $(TOP)/keys/trim.key $(SLICE)/final.gds FORCE
 	$(call update-key,$(TOP_FINAL_INPUTS))
 
 # Slice stages
@@ -207,13 +210,14 @@ $(SLICE)/timing_place.txt: $(SLICE)/placed.odb
 	cat $@
 
 # Top stages
-.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top timing-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top trim-top final-top timing-top
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/placed.odb
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/routed.odb
 eco-top: $(TOP)/eco.odb
+trim-top: $(TOP)/trim.odb
 final-top: $(TOP)/final.gds
 timing-top: $(TOP)/timing_place.txt
 
@@ -246,7 +250,16 @@ $(TOP)/routed.odb: $(TOP)/keys/route.key | $(TOP)/cts.odb
 $(TOP)/eco.odb: $(TOP)/keys/eco.key | $(TOP)/routed.odb
 	$(call eco-stage,$(TOP),$(TOP_RESULTS),$(TOP_ORFS))
 
-$(TOP)/final.gds: $(TOP)/keys/final.key | $(TOP)/eco.odb $(SLICE)/final.gds
+# Clock trim and hold by threshold-voltage swaps on the ECO's routed
+# database, whose routing it keeps
+$(TOP)/trim.odb: $(TOP)/keys/trim.key | $(TOP)/eco.odb
+	ECO_ODB=$(TOP)/eco.odb ECO_SPEF=$(TOP_RESULTS)/5_5_trim_before.spef \
+	    $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_trim_extract run
+	ECO_ODB=$(TOP)/eco.odb ECO_SPEF=$(TOP_RESULTS)/5_5_trim_before.spef \
+	    $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/top_trim.tcl RUN_LOG_NAME_STEM=5_5_trim run
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP)/final.gds: $(TOP)/keys/final.key | $(TOP)/trim.odb $(SLICE)/final.gds
 	$(TOP_ORFS) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v

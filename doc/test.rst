@@ -222,9 +222,9 @@ Procedure
    state. Keep both resets high and ``hsel`` low for the rest of the test.
 3. Raise ``scan_en`` and shift at 100 MHz for the length of the longest chain,
    1,145 cycles (runs S8 and T10).
-4. For a capture, lower ``scan_en`` and pulse ``clk``, ``hclk`` or both at the
-   shift rate, then raise ``scan_en`` again and unload while the next pattern
-   loads.
+4. For a capture, lower ``scan_en`` and pulse ``clk`` or ``hclk`` once at the
+   shift rate, never both in the same cycle, then raise ``scan_en`` again and
+   unload while the next pattern loads.
 5. Leave scan mode by loading another instruction or by resetting the TAP.
    ``scan_out`` is then held low. Apply ``rst_n`` and ``hresetn`` before
    functional use, since the chains leave every register in a random state.
@@ -233,6 +233,17 @@ No at-speed capture mode is constrained. Capture is timed at the shift rate
 in the sign-off mode ``shift``, and the functional paths at 1 GHz only in
 ``func``, so a launch-on-capture at the core clock would need a mode of its
 own.
+
+In ``shift`` the constraints take ``hclk`` as a copy of ``clk``, since both
+come from one tester source, so paths between the two clocks are timed like
+paths of one clock. The exception is the register block's crossings from
+``hclk`` into the ``D`` inputs of core-clock flops (``u_regs/meta_idle`` and
+the acknowledge synchronizers), whose hold is not checked in ``shift``. The
+core clock's tree is about 700 ps longer than the fabric clock's, so with
+both clocks pulsed in one capture cycle those flops could take the new
+value instead of the old one. This is why step 4 pulses one clock at a
+time. During shift the ``D`` inputs are not used, because ``scan_en``
+selects ``SI``.
 
 Chains
 ~~~~~~
