@@ -509,11 +509,15 @@ check-floorplan-final: $(SLICE)/final.gds $(TOP)/final.gds
 	CHECK_LEVEL=vyatka_cce CHECK_ODB=$(TOP)/final.odb CHECK_LEGAL=1 \
 	    $(TOP_ORFS) RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_final run
 
-# The project's own checks, every one run even when another fails
+# The project's own checks, every one run even when another fails. make
+# passes no -o to a sub-make, so stages held on the command line go in HOLD
+# as well (HOLD="-o build/vyatka_cce/final.gds ..."), or each check would
+# rebuild them.
 .PHONY: own-checks
 OWN_CHECKS = flat-timing sim-scan-netlist sim-scan-netlist-bad sim-bist-netlist sim-bist-netlist-bad sim-reset-x check-strip check-floorplan-final ir-shift
+HOLD ?=
 own-checks: final-slice abstract-slice final-top
-	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; done; exit $$status
+	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $(HOLD) $$check || { echo "own check $$check FAILED"; status=1; }; done; exit $$status
 
 # Sign-off of both levels from their GDS, then the project's own checks.
 # 'make -k -j3 signoff' runs the three side by side once both levels are
