@@ -18,13 +18,13 @@ vyatka_cce,bench_latency_cycles,16
 vyatka_cce,cell_area_um2,3519.07
 vyatka_cce,core_area_um2,216464
 vyatka_cce,die_area_um2,219406
-vyatka_cce,excepted_endpoints,1288
-vyatka_cce,exceptions,12
-vyatka_cce,hold_slack_ns,-0.005227
+vyatka_cce,excepted_endpoints,943
+vyatka_cce,exceptions,13
+vyatka_cce,hold_slack_ns,0.002915
 vyatka_cce,max_delays_ns,1
 vyatka_cce,period_ns,1
-vyatka_cce,power_mw,386.513
-vyatka_cce,setup_slack_ns,-5.01254
+vyatka_cce,power_mw,386.569
+vyatka_cce,setup_slack_ns,0.056674
 vyatka_cce,synth_cells,10549
 vyatka_cce,timed_endpoints,35576
 vyatka_cce,wire_length_um,262640

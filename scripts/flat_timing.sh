@@ -173,10 +173,13 @@ done
 wait
 
 # Results. The warnings allowed are black boxes for the physical-only cells
-# of a netlist written with them, and in shift the clock gates' test pins
-# that flat_timing.tcl holds at 0 against scan_en.
+# of a netlist written with them, in shift the clock gates' test pins
+# that flat_timing.tcl holds at 0 against scan_en, and in shift hclk as a
+# copy of clk at its own pin, which no path joins to the clk pin, so its
+# latency starts at its pin as the tester's common source intends.
 allowed='^Warning 198: .* module (TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* not found'
 allowed="$allowed|^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin [^ ]*/SE\\.\$"
+allowed="$allowed|^Warning 1062: generated clock hclk source pin hclk missing paths from master clock clk\\.\$"
 status=0
 : > "$out/summary.txt"
 for corner in $corners; do
