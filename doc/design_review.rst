@@ -102,7 +102,7 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        switch.
      - the ``func`` timing reports of sign-off at both levels, which include
        the macro-mux paths
-     - passes: slice +37.5 ps (S10), strip +62.1 ps (T12)
+     - passes: slice +37.5 ps (S10), strip +56.7 ps (T13)
    * - 9
      - ``scan_out`` held to 400 ps at 1 GHz is launched by the lockup latch on
        the falling edge and misses by 35 to 50 ps.
@@ -110,7 +110,7 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
      - ``scan_out`` is held low by ``test_mode`` outside test mode, so the scan
        ports carry paths in ``shift`` alone.
      - sign-off ``sdc`` and ``slack`` in ``func``, with ``scan_out`` constant
-     - ``sdc`` passes at both levels; ``func`` setup +37.5 ps (S10) and +62.1 ps (T12)
+     - ``sdc`` passes at both levels; ``func`` setup +37.5 ps (S10) and +56.7 ps (T13)
    * - 10
      - With a top share of 1.8%, the staging macros of neighbouring slices
        under one bump cell give 1.8% to 3.7% of drop before any logic is
@@ -120,7 +120,7 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        staging macros of neighbouring slices are kept apart, and each bump is
        modelled as a pad on the straps beneath it.
      - sign-off ``ir`` at both levels, and the project's scan-shift IR figure
-     - passes: slice 0.283% (S10), strip 1.71% (T12), scan shift 0.509% (T12 with S10)
+     - passes: slice 0.283% (S10), strip 1.71% (T13), scan shift 0.509% (T13 with S10)
    * - 11
      - The slice's limits carry no port budgets. A slice closed against 0 ps
        outside passes its own sign-off and fails only when timed flat.
@@ -129,7 +129,7 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        own configuration, because a partition's budgets follow the top and are
        not locked.
      - the project's flat timing across the levels, in every mode and corner
-     - fails: hold -8.9 ps at the fast corner, 44.6 ps of boundary skew, and the register block's scan_en crossing in shift (T12 with S10)
+     - passes in every mode at both corners: hold +1.6 ps at the fast corner, 17.8 ps of boundary skew (T13 with S10)
    * - 12
      - The size check allows 1.5 times the ``cells`` figure, and ``cells`` is
        twice the plan, so a design at three times the planned count passes.
@@ -203,7 +203,7 @@ because they follow from the plan:
 - In the first strip floorplan a slice's east staging macro and the next
   slice's upper history macro stand about 26 um apart, so one bump cell can
   feed both. The strip's sign-off reads 1.71% of drop against its
-  share of 2.0% (T12).
+  share of 2.0% (T13).
 - With all slices closing their metadata beats together, the last slice in
   the round-robin lost packing time, and its latency reached 21 cycles. The
   coalescer now gives every slice a send buffer (runs/bench-latency.rst).
