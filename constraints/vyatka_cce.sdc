@@ -280,7 +280,8 @@ foreach launch {clk hclk tck} {
 # cycle, and in a capture cycle the tester pulses clk or hclk, never both.
 # Their hold is not checked in shift (run T12: 19 endpoints into
 # u_regs/meta_idle and the acknowledge synchronizers at -769 ps, because
-# the core clock's tree is about 700 ps longer than the fabric clock's).
+# the core clock's tree is about 800 ps longer than the fabric clock's at
+# the slow corner).
 # Scan paths end at SI or at a lockup latch and keep their hold check.
 if {$top_mode eq "shift"} {
     set core_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "lib_pin_name == D"]

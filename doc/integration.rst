@@ -9,9 +9,11 @@ in the interface specification, and the design itself in the specification.
 These notes give what chip integration needs to place, clock, reset and power
 the strip. Test access is described in the VYATKA-CCE test description.
 
-The figures below come from the final databases of slice run S8 and strip run
-T10 and from their sign-off runs, and each names its run. T10 is not signed
-off, so its timing figures will change with the release run.
+The figures below come from the final databases of slice run S10 and strip
+run T13 and from their sign-off runs, and each names its run. Both runs give
+SIGNOFF PASS, and the project's own checks pass on them. T13's stages up to
+its ECO were not built from a clean checkout, and no release run has been
+made, so the figures can still change.
 
 Outline
 -------
@@ -24,27 +26,27 @@ Outline
      - run
    * - die
      - 1,128.168 x 194.48 um (219,406 um²), 5.80:1
-     - T10
+     - T13
    * - core
      - 1.08 um inside the die on every side
-     - T10
+     - T13
    * - slices
      - 128.304 x 168.48 um each, placed R0 with the lower left corner at
        x = 40.176 + 136.944s um, y = 20.04 um, so the channels are 8.64 um
-     - T10, S8
+     - T13, S10
    * - west region
      - x = 0 to 40.176 um, the shared logic
-     - T10
+     - T13
    * - bands
      - 20.04 um along the south edge, 5.96 um along the north edge
-     - T10
+     - T13
    * - signal layers
      - M2 to M7 at the top, M2 to M6 inside the slices
-     - T10, S8
+     - T13, S10
    * - supply layers
      - M8 and M9 carry only VDD and VSS. M7 carries the top's vertical
        supply straps beside its signals.
-     - T10
+     - T13
 
 The strip's final database holds VDD and VSS as special nets with no ports.
 Their M9 straps under the bumps (see Power) are where the package connects.
@@ -53,7 +55,7 @@ Pins
 ----
 
 The strip has 2,458 signal pins, all on the north, south and west edges, and
-none on the east edge (T10).
+none on the east edge (T13).
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +131,12 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 Arrival of the clock at the clock pins of the top's own flops and latches,
-from the edge at the strip's pin, with extracted parasitics and without
-derate (sign-off of run T10, mode ``func``):
+from the edge at the strip's pin, in mode ``func`` (run T13). It was measured
+with OpenSTA on the final database and the sign-off's extracted parasitics,
+one corner a session with that corner's sign-off libraries. Each figure is
+the midpoint between the early and the late arrival under the 5% derate, as
+sign-off and the constraints take it, and lies within 1 ps of the arrival
+without derate.
 
 .. list-table::
    :header-rows: 1
@@ -141,33 +147,32 @@ derate (sign-off of run T10, mode ``func``):
      - typical corner
      - fast corner
    * - ``clk``
-     - 3,788
-     - 869.7 / 911.8 / 1,007.7 ps
-     - 690.7 / 726.2 / 808.7 ps
-     - 588.5 / 620.4 / 694.9 ps
+     - 3,792
+     - 922.6 / 958.7 / 1,062.2 ps
+     - 732.8 / 762.5 / 858.3 ps
+     - 623.3 / 649.6 / 744.0 ps
    * - ``hclk``
      - 122
-     - 158.3 / 162.0 / 171.1 ps
-     - 118.4 / 121.5 / 126.4 ps
-     - 95.9 / 98.8 / 102.3 ps
+     - 153.4 / 157.8 / 169.3 ps
+     - 114.1 / 117.9 / 125.1 ps
+     - 91.7 / 95.3 / 101.1 ps
    * - ``tck``
      - 137
-     - 106.0 / 111.5 / 129.1 ps
-     - 78.6 / 84.2 / 97.3 ps
-     - 62.9 / 68.7 / 79.8 ps
+     - 103.6 / 113.0 / 126.5 ps
+     - 75.9 / 85.8 / 94.6 ps
+     - 60.0 / 70.3 / 77.2 ps
 
 The mean of each clock is the reference of that clock's port budgets (below).
 The port registers of each clock stay close to it: the sign-off's port-skew
-check of T10 found the farthest ``clk`` port register (of 129) 37.2 ps from
+check of T13 found the farthest ``clk`` port register (of 258) 18.8 ps from
 the mean at the slow corner against a limit of 50 ps, the farthest ``hclk``
-port register (of 76) 3.5 ps away and the farthest ``tck`` port register (of
-21) 17.6 ps away.
+port register (of 76) 5.4 ps away and the farthest ``tck`` port register (of
+21) 13.5 ps away.
 
 The slices' registers sit behind their ``clk`` pins. Arrival at each slice's
-``clk`` pin in T10, measured with OpenSTA on the final database and the
-sign-off run's extracted parasitics, without derate, and the mean arrival at
-the slice's 441 port registers behind it, which the abstract of run S8 gives
-as 276.0 ps (slow), 218.3 ps (typical) and 185.2 ps (fast) from the pin:
+``clk`` pin in T13, measured in the same sessions, and the mean arrival at
+the slice's 304 port registers behind it, which the abstract of run S10 gives
+as 266.7 ps (slow), 212.0 ps (typical) and 180.5 ps (fast) from the pin:
 
 .. list-table::
    :header-rows: 1
@@ -179,61 +184,68 @@ as 276.0 ps (slow), 218.3 ps (typical) and 185.2 ps (fast) from the pin:
      - port registers, slow
      - against the top's mean, slow
    * - 0
-     - 659.1 ps
-     - 531.2 ps
-     - 457.9 ps
-     - 935.1 ps
-     - +23.3 ps
+     - 706.7 ps
+     - 566.2 ps
+     - 485.1 ps
+     - 973.4 ps
+     - +14.7 ps
    * - 1
-     - 661.8 ps
-     - 534.7 ps
-     - 461.4 ps
-     - 937.8 ps
-     - +26.0 ps
+     - 709.1 ps
+     - 569.8 ps
+     - 489.1 ps
+     - 975.8 ps
+     - +17.1 ps
    * - 2
-     - 669.0 ps
-     - 538.5 ps
-     - 463.2 ps
-     - 945.0 ps
-     - +33.2 ps
+     - 707.1 ps
+     - 565.5 ps
+     - 483.6 ps
+     - 973.8 ps
+     - +15.1 ps
    * - 3
-     - 666.0 ps
-     - 535.9 ps
-     - 460.9 ps
-     - 942.0 ps
-     - +30.2 ps
+     - 706.2 ps
+     - 563.2 ps
+     - 480.5 ps
+     - 972.9 ps
+     - +14.2 ps
    * - 4
-     - 629.7 ps
-     - 514.7 ps
-     - 447.9 ps
-     - 905.7 ps
-     - -6.1 ps
+     - 710.2 ps
+     - 580.7 ps
+     - 505.9 ps
+     - 976.9 ps
+     - +18.2 ps
    * - 5
-     - 646.2 ps
-     - 527.6 ps
-     - 458.7 ps
-     - 922.2 ps
-     - +10.4 ps
+     - 713.5 ps
+     - 584.0 ps
+     - 509.8 ps
+     - 980.2 ps
+     - +21.5 ps
    * - 6
-     - 635.4 ps
-     - 518.2 ps
-     - 450.0 ps
-     - 911.4 ps
-     - -0.4 ps
+     - 715.0 ps
+     - 586.0 ps
+     - 511.9 ps
+     - 981.7 ps
+     - +23.0 ps
    * - 7
-     - 621.8 ps
-     - 507.2 ps
-     - 440.6 ps
-     - 897.8 ps
-     - -14.0 ps
+     - 708.4 ps
+     - 578.9 ps
+     - 504.5 ps
+     - 975.1 ps
+     - +16.4 ps
 
-The slices' ``clk`` pins are 47 ps apart at the slow corner. The ECO stage
-balances them again when they are more than 20 ps apart, but it did not finish
-in T10, and the project's flat timing of T10 with S8 measured up to 67.4 ps of
-skew between a top register and a slice register that exchange data, against
-a target of 30 ps. Inside a slice, the S8 sign-off puts the clock pins of all
-9,167 sinks between 284.3 and 355.0 ps from the slice's ``clk`` pin at the slow
-corner (mean 311.1 ps).
+The slices' ``clk`` pins are within 8.8 ps of each other at the slow corner,
+where the trim stage after the ECO balanced them. At the other corners they
+are not as close. Slices 4 to 7 come 9 to 23 ps after slices 0 to 3 at the
+typical corner and 15 to 31 ps after them at the fast corner, so the pins
+span 22.8 ps and 31.4 ps there. Inside a slice, the S10 sign-off puts the
+clock pins of all 9,168 sinks between 279.9 and 326.9 ps from the slice's
+``clk`` pin at the slow corner (mean 303.7 ps).
+
+The project's flat timing of T13 with S10 passes. It measured at most
+17.8 ps of skew at the slow corner between a top register and a slice
+register that exchange data (``g_slice[1].u_bist_stage`` into
+``u_bist/op_data`` of slice 1), against a target of 30 ps. The smallest hold
+margin on a path through a slice port is 6.5 ps at the fast corner, from
+``cs_ready[6]`` into slice 6.
 
 Port budgets
 ------------
@@ -243,7 +255,7 @@ the cycle against it. For ``clk`` and ``hclk`` ports the outside delay counts
 from the mean clock arrival at the strip's registers in the table above, so an
 input of 450 ps must reach the pin no later than 450 ps after the clock edge
 that the strip's registers see. For example, at the slow corner a render
-backend register whose clock arrives with the same 911.8 ps of insertion as the
+backend register whose clock arrives with the same 958.7 ps of insertion as the
 strip's registers may take 450 ps from its clock to the ``rb_data`` pin. A
 register that is clocked 50 ps earlier gains those 50 ps for setup and loses
 them for hold. JTAG ports count from the ``tck`` pin. The minimum outside delay
@@ -320,10 +332,11 @@ with a load of 10 fF. ``rst_n``, ``hresetn`` and ``trst_n`` have no budget:
 they are asynchronous, and the strip bounds the path from each pin to its
 flops by 1 ns without a hold check.
 
-In T10 every port meets its budget at every corner except ``meta_ready``,
-whose paths into the coalescer miss setup by 80.7 ps at the slow corner (54
-endpoints, sign-off ``func`` and ``bist``). Until that is repaired,
-``meta_ready`` has 419.3 ps outside the strip at the slow corner, not 500 ps.
+In T13 every port meets its budget at every corner and in every mode
+(sign-off ``slack``). The smallest margins are 56.7 ps of setup on the
+``meta_data`` outputs at the slow corner and 5.9 ps of hold on ``hrdata`` at
+the fast corner. ``meta_ready`` has 149.9 ps of setup slack at the slow
+corner.
 
 Resets
 ------
@@ -436,17 +449,18 @@ feeds the rail along those four 16 um fingers.
      - 14.78 + 50i um, i = 0 to 22
      - 53, 103, 153 um
 
-The bump list is the one that the floorplan of T10 placed, and the same
+The bump list is the one that the floorplan of T13 placed, and the same
 fingers are the IR analysis's feed points in the sign-off configuration
 (5,984 points on VDD, 4,692 on VSS).
 
-The sign-off power and IR checks of T10 ran again on the same database once
-the slice's run had judged its GDS (``signoff run --only levels,power,ir``).
-The workload is the testbench run ``test=workload`` in ``func`` at the typical
-corner, 0.70 V. Each slice counts with the 46.86 mW of its own run (S8), in
-which the SRAM macros count with what their Liberty models and the
-specification's estimates give, so these figures are estimates too. The current per bump is summed from that analysis's current
-file, over the M9 segments that leave each bump's fingers.
+The figures below come from the power and IR checks of T13's full sign-off
+run. The workload is the testbench run ``test=workload`` in ``func`` at the
+typical corner, 0.70 V. Each slice counts with the 46.84 mW of its own run
+(S10), in which the SRAM macros count with what their Liberty models and the
+specification's estimates give, so these figures are estimates too. The
+current per bump is summed from that analysis's current file, over the M9
+segments and the vias that leave each bump's fingers, and the sums add up to
+the rail's current.
 
 .. list-table::
    :header-rows: 1
@@ -455,13 +469,13 @@ file, over the M9 segments that leave each bump's fingers.
      - VDD
      - VSS
    * - power of the strip
-     - 386.2 mW
-     - 386.2 mW
+     - 386.6 mW
+     - 386.6 mW
    * - current per rail at that power
-     - 551.8 mA
-     - 551.8 mA
+     - 552.2 mA
+     - 552.2 mA
    * - mean current per bump
-     - 6.27 mA
+     - 6.28 mA
      - 8.00 mA
    * - largest current of a bump
      - 19.8 mA, at (789.78, 128)
@@ -470,21 +484,19 @@ file, over the M9 segments that leave each bump's fingers.
      - 690 mA
      - 690 mA
    * - static drop in the top's grid
-     - 1.713% (12.0 mV) at slice 7, limit 2.0%
+     - 1.712% (12.0 mV) at slice 7, limit 2.0%
      - 1.612% (11.3 mV) at slice 5, limit 2.0%
-   * - static drop inside a slice (S8)
-     - 0.349%, limit 0.4%
-     - 0.280%, limit 0.4%
+   * - static drop inside a slice (S10)
+     - 0.262%, limit 0.4%
+     - 0.283%, limit 0.4%
 
 The IR limit of the specification is 3% per rail at 1.25 times the workload's
 power, which is 2.4% at that power, shared as 2.0% for the top's grid and 0.4%
-for each slice. Drop in the package and the bumps is outside that budget. The
-IR report of T10's full sign-off run shows 0.664% and 0.880%, but that run
-counted no power for the slices and is not a result.
+for each slice. Drop in the package and the bumps is outside that budget.
 
-In scan shift at 100 MHz the strip takes 93.6 mW (11.3 mW per slice), about
-134 mA per rail, and the drop of both levels together is 0.490% on VDD and
-0.460% on VSS (``scripts/ir_shift.sh``, T10 with S8, typical corner).
+In scan shift at 100 MHz the strip takes 97.4 mW (11.7 mW per slice), about
+139 mA per rail, and the drop of both levels together is 0.509% on VDD and
+0.499% on VSS (``scripts/ir_shift.sh``, T13 with S10, typical corner).
 
 Hand-off views
 --------------
@@ -537,8 +549,8 @@ the mean clock arrival at the level's registers, measured in the session.
 The hand-off copies are written by ``write_sdc`` after ``read_sdc`` in a
 session with the final database, its SPEF and one corner's libraries, so the
 port delays in them are numbers for that corner (for example, the strip's
-``cs_ready`` inputs at 1,311.8 ps maximum in ``func`` at the slow corner on
-run T10). They hold no Tcl and need no file of the project.
+``cs_ready`` inputs at 1,358.7 ps maximum in ``func`` at the slow corner on
+run T13). They hold no Tcl and need no file of the project.
 
 Each Liberty view is written in a session that has only its own corner loaded,
 from an SDC without a driving cell on the clock port. With several corners
@@ -553,4 +565,6 @@ it rather than by a run:
 - The SDC takes its mode from the environment variable ``SIGNOFF_MODE`` and
   sources the sign-off tool's helper for the mean clock arrival. Outside this
   flow the port budgets of this document have to be set by hand.
-- The strip's LEF and Liberty come from T10, which is not signed off.
+- The hand-off views were last written from runs T12 and S10, as their
+  manifest says, and not yet from T13. T12 is not signed off, so the views
+  must be written again from T13 before they are used.

@@ -392,8 +392,15 @@ The three clocks are asynchronous to each other in functional operation. Every
 crossing goes through a synchronizer wrapper or a handshake whose data is held
 stable, and each is bounded by ``set_max_delay`` of one core period. In scan
 shift the tester drives ``clk`` and ``hclk`` at 100 MHz from one source, in
-phase, and the shift constraints time them as one clock group, so a chain that
-passes from ``hclk`` flops to ``clk`` flops is timed at its lockup latch.
+phase, and the shift constraints create ``hclk`` as a copy of ``clk`` at its
+own pin, so a chain that passes from ``hclk`` flops to ``clk`` flops is timed
+at its lockup latch like a path of one clock. The core clock's tree is about
+800 ps longer than the fabric clock's at the slow corner, so the register
+block's functional crossings from ``hclk`` into core-clock ``D`` inputs would
+miss hold if both clocks captured on one edge. Their hold is not checked in
+``shift``, because ``scan_en`` deselects ``D`` in every shift cycle, and a
+capture cycle pulses ``clk`` or ``hclk``, never both (test description,
+section Procedure).
 
 Every pipeline register bank is clock-gated with its valid bit through
 ``cce_clock_gate`` (an ``ICGx*`` cell), whose test enable is ``scan_en``, so
@@ -459,15 +466,14 @@ slow corner (SS, 0.63 V, 100 C) and hold at both corners, with 5% OCV.
 In ``shift`` the scan enable is not held, so its change is timed to every
 scan flop's SE pin and every clock gate's test enable within the shift cycle
 at the slow corner and for hold at the fast one, with the scan ports' shift
-budget of 40% of the period against the core clock. The register block's
-scan flops take it on ``hclk``, as a crossing under the bound of one core
-period, which a budget of 4 ns outside cannot meet. A second input delay
-against ``hclk`` would make every core-clock scan flop a crossing instead,
-and a false path would leave the crossing without a bound, so this miss
-stands in ``shift`` (about -5.2 ns). The flow runs the clocks at their
-functional periods, so its own mode times ``scan_en`` at the shift cycle by
-a multicycle of 10, with the shift budget outside, and leaves the crossing
-into the register block out of repair. The scan shift bench on the final
+budget of 40% of the period against the core clock. Since ``hclk`` is a copy
+of ``clk`` in ``shift``, the register block's scan flops take it as a path of
+one clock too. Timed as a crossing under the bound of one core period, a
+budget of 4 ns outside could not have met it (run T12: -5.0 ns). The flow
+runs the clocks at their functional periods, so its own mode times
+``scan_en`` at the shift cycle by a multicycle of 10, with the shift budget
+outside, and leaves the paths into the register block, which are crossings
+there, out of repair. The scan shift bench on the final
 netlist asserts that ``scan_en`` changes only between ``clk`` edges at least
 10 ns apart.
 
@@ -834,6 +840,22 @@ latest slice pin, and to later still where a tap's registers are later than
 their slice's, then each tap is delayed to its target, and then each early
 port-register leaf. The ECO stage does the same on extracted parasitics
 when routing has left the slices' ``clk`` pins more than 20 ps apart.
+
+The ECO then routes the strip again in full, clock nets included, which
+moves the arrivals once more (run T12: slice pins 728.6 to 777.1 ps at the
+slow corner). Because each slice's stage registers stand at the west end of
+its column and hang on the tap of the column to the west, two neighbours
+that differ leave one of them off its target. The trim stage after the ECO
+corrects this without touching the routing. The buffers of the delay chains
+are LVT, and each can take its RVT flavour (about 2.8 ps slower at the slow
+corner) or its SLVT flavour (faster), which have the same footprint and
+pins. The slices' pins go to the middle of their range, each tap to the
+slices whose stage registers it clocks, and any stage register still more
+than 10 ps off takes another flavour of its own leaf buffers. The trim is
+made at the slow corner, where the boundary skew is judged, and the two
+flavours do not scale alike across corners, so the slices' pins spread
+more at the fast corner (run T13: 8.8 ps apart at the slow corner, 31.4 ps
+at the fast one).
 
 A lockup latch stands beside the flop that it feeds and takes the clock of
 the flop before it, which can be some way off. A latch more than 25 um from

@@ -9,7 +9,7 @@ start and read BIST as well. The ports themselves are given in the interface
 specification, sections JTAG TAP (west edge) and Test ports.
 
 Chain lengths, lockup latches and macro instances below are read from the
-final databases of slice run S8 and strip run T10. Both runs are named beside
+final databases of slice run S10 and strip run T13. Both runs are named beside
 their figures, because the figures will be refreshed from the release run.
 
 TAP
@@ -221,7 +221,7 @@ Procedure
    The reset synchronizers are not scanned and must be in their released
    state. Keep both resets high and ``hsel`` low for the rest of the test.
 3. Raise ``scan_en`` and shift at 100 MHz for the length of the longest chain,
-   1,145 cycles (runs S8 and T10).
+   1,145 cycles (runs S10 and T13).
 4. For a capture, lower ``scan_en`` and pulse ``clk`` or ``hclk`` once at the
    shift rate, never both in the same cycle, then raise ``scan_en`` again and
    unload while the next pattern loads.
@@ -239,11 +239,13 @@ come from one tester source, so paths between the two clocks are timed like
 paths of one clock. The exception is the register block's crossings from
 ``hclk`` into the ``D`` inputs of core-clock flops (``u_regs/meta_idle`` and
 the acknowledge synchronizers), whose hold is not checked in ``shift``. The
-core clock's tree is about 700 ps longer than the fabric clock's, so with
-both clocks pulsed in one capture cycle those flops could take the new
-value instead of the old one. This is why step 4 pulses one clock at a
-time. During shift the ``D`` inputs are not used, because ``scan_en``
-selects ``SI``.
+core clock's tree is about 800 ps longer than the fabric clock's at the slow
+corner and 550 ps longer at the fast corner (run T13, from the mean insertion
+delays in the integration notes, section Insertion delay), so with both
+clocks pulsed in one capture cycle those flops could take the new value
+instead of the old one. This is why step 4 pulses one clock at a time.
+During shift the ``D`` inputs are not used, because ``scan_en`` selects
+``SI``.
 
 Chains
 ~~~~~~
@@ -252,13 +254,13 @@ Chain c of slice s is on ``scan_in[8s+c]`` and ``scan_out[8s+c]``, and the four
 top chains are on bits 64 to 67. The slice is hardened once, so chain c has the
 same length in every slice. A chain takes as many shift cycles as it has scan
 flops, since its lockup latches add none. The lengths come from the
-``scan_chains.txt`` of the final databases (slice S8, strip T10), and the scan
+``scan_chains.txt`` of the final databases (slice S10, strip T13), and the scan
 shift simulation measured the same delays on the final netlists.
 
 ===  ========  ===============  ================  ==========  ==============  ========
 bit  chain of  input            output            scan flops  lockup latches  inverted
 ===  ========  ===============  ================  ==========  ==============  ========
-0    slice 0   ``scan_in[0]``   ``scan_out[0]``   1,144       1               no
+0    slice 0   ``scan_in[0]``   ``scan_out[0]``   1,145       1               yes
 1    slice 0   ``scan_in[1]``   ``scan_out[1]``   1,145       1               yes
 2    slice 0   ``scan_in[2]``   ``scan_out[2]``   1,145       1               yes
 3    slice 0   ``scan_in[3]``   ``scan_out[3]``   1,145       1               yes
@@ -266,7 +268,7 @@ bit  chain of  input            output            scan flops  lockup latches  in
 5    slice 0   ``scan_in[5]``   ``scan_out[5]``   1,145       1               yes
 6    slice 0   ``scan_in[6]``   ``scan_out[6]``   1,145       1               yes
 7    slice 0   ``scan_in[7]``   ``scan_out[7]``   1,145       1               yes
-8    slice 1   ``scan_in[8]``   ``scan_out[8]``   1,144       1               no
+8    slice 1   ``scan_in[8]``   ``scan_out[8]``   1,145       1               yes
 9    slice 1   ``scan_in[9]``   ``scan_out[9]``   1,145       1               yes
 10   slice 1   ``scan_in[10]``  ``scan_out[10]``  1,145       1               yes
 11   slice 1   ``scan_in[11]``  ``scan_out[11]``  1,145       1               yes
@@ -274,7 +276,7 @@ bit  chain of  input            output            scan flops  lockup latches  in
 13   slice 1   ``scan_in[13]``  ``scan_out[13]``  1,145       1               yes
 14   slice 1   ``scan_in[14]``  ``scan_out[14]``  1,145       1               yes
 15   slice 1   ``scan_in[15]``  ``scan_out[15]``  1,145       1               yes
-16   slice 2   ``scan_in[16]``  ``scan_out[16]``  1,144       1               no
+16   slice 2   ``scan_in[16]``  ``scan_out[16]``  1,145       1               yes
 17   slice 2   ``scan_in[17]``  ``scan_out[17]``  1,145       1               yes
 18   slice 2   ``scan_in[18]``  ``scan_out[18]``  1,145       1               yes
 19   slice 2   ``scan_in[19]``  ``scan_out[19]``  1,145       1               yes
@@ -282,7 +284,7 @@ bit  chain of  input            output            scan flops  lockup latches  in
 21   slice 2   ``scan_in[21]``  ``scan_out[21]``  1,145       1               yes
 22   slice 2   ``scan_in[22]``  ``scan_out[22]``  1,145       1               yes
 23   slice 2   ``scan_in[23]``  ``scan_out[23]``  1,145       1               yes
-24   slice 3   ``scan_in[24]``  ``scan_out[24]``  1,144       1               no
+24   slice 3   ``scan_in[24]``  ``scan_out[24]``  1,145       1               yes
 25   slice 3   ``scan_in[25]``  ``scan_out[25]``  1,145       1               yes
 26   slice 3   ``scan_in[26]``  ``scan_out[26]``  1,145       1               yes
 27   slice 3   ``scan_in[27]``  ``scan_out[27]``  1,145       1               yes
@@ -290,7 +292,7 @@ bit  chain of  input            output            scan flops  lockup latches  in
 29   slice 3   ``scan_in[29]``  ``scan_out[29]``  1,145       1               yes
 30   slice 3   ``scan_in[30]``  ``scan_out[30]``  1,145       1               yes
 31   slice 3   ``scan_in[31]``  ``scan_out[31]``  1,145       1               yes
-32   slice 4   ``scan_in[32]``  ``scan_out[32]``  1,144       1               no
+32   slice 4   ``scan_in[32]``  ``scan_out[32]``  1,145       1               yes
 33   slice 4   ``scan_in[33]``  ``scan_out[33]``  1,145       1               yes
 34   slice 4   ``scan_in[34]``  ``scan_out[34]``  1,145       1               yes
 35   slice 4   ``scan_in[35]``  ``scan_out[35]``  1,145       1               yes
@@ -298,7 +300,7 @@ bit  chain of  input            output            scan flops  lockup latches  in
 37   slice 4   ``scan_in[37]``  ``scan_out[37]``  1,145       1               yes
 38   slice 4   ``scan_in[38]``  ``scan_out[38]``  1,145       1               yes
 39   slice 4   ``scan_in[39]``  ``scan_out[39]``  1,145       1               yes
-40   slice 5   ``scan_in[40]``  ``scan_out[40]``  1,144       1               no
+40   slice 5   ``scan_in[40]``  ``scan_out[40]``  1,145       1               yes
 41   slice 5   ``scan_in[41]``  ``scan_out[41]``  1,145       1               yes
 42   slice 5   ``scan_in[42]``  ``scan_out[42]``  1,145       1               yes
 43   slice 5   ``scan_in[43]``  ``scan_out[43]``  1,145       1               yes
@@ -306,7 +308,7 @@ bit  chain of  input            output            scan flops  lockup latches  in
 45   slice 5   ``scan_in[45]``  ``scan_out[45]``  1,145       1               yes
 46   slice 5   ``scan_in[46]``  ``scan_out[46]``  1,145       1               yes
 47   slice 5   ``scan_in[47]``  ``scan_out[47]``  1,145       1               yes
-48   slice 6   ``scan_in[48]``  ``scan_out[48]``  1,144       1               no
+48   slice 6   ``scan_in[48]``  ``scan_out[48]``  1,145       1               yes
 49   slice 6   ``scan_in[49]``  ``scan_out[49]``  1,145       1               yes
 50   slice 6   ``scan_in[50]``  ``scan_out[50]``  1,145       1               yes
 51   slice 6   ``scan_in[51]``  ``scan_out[51]``  1,145       1               yes
@@ -314,7 +316,7 @@ bit  chain of  input            output            scan flops  lockup latches  in
 53   slice 6   ``scan_in[53]``  ``scan_out[53]``  1,145       1               yes
 54   slice 6   ``scan_in[54]``  ``scan_out[54]``  1,145       1               yes
 55   slice 6   ``scan_in[55]``  ``scan_out[55]``  1,145       1               yes
-56   slice 7   ``scan_in[56]``  ``scan_out[56]``  1,144       1               no
+56   slice 7   ``scan_in[56]``  ``scan_out[56]``  1,145       1               yes
 57   slice 7   ``scan_in[57]``  ``scan_out[57]``  1,145       1               yes
 58   slice 7   ``scan_in[58]``  ``scan_out[58]``  1,145       1               yes
 59   slice 7   ``scan_in[59]``  ``scan_out[59]``  1,145       1               yes
@@ -322,10 +324,10 @@ bit  chain of  input            output            scan flops  lockup latches  in
 61   slice 7   ``scan_in[61]``  ``scan_out[61]``  1,145       1               yes
 62   slice 7   ``scan_in[62]``  ``scan_out[62]``  1,145       1               yes
 63   slice 7   ``scan_in[63]``  ``scan_out[63]``  1,145       1               yes
-64   top       ``scan_in[64]``  ``scan_out[64]``  962         15              no
-65   top       ``scan_in[65]``  ``scan_out[65]``  961         15              yes
-66   top       ``scan_in[66]``  ``scan_out[66]``  961         15              yes
-67   top       ``scan_in[67]``  ``scan_out[67]``  961         15              yes
+64   top       ``scan_in[64]``  ``scan_out[64]``  963         15              yes
+65   top       ``scan_in[65]``  ``scan_out[65]``  962         15              no
+66   top       ``scan_in[66]``  ``scan_out[66]``  962         15              no
+67   top       ``scan_in[67]``  ``scan_out[67]``  962         15              no
 ===  ========  ===============  ================  ==========  ==============  ========
 
 Each slice chain ends in one lockup latch, ``scan_lockup_<c>_out`` (a
@@ -336,10 +338,12 @@ the ``test_mode`` gate ``scan_out_gate_<c>`` and the buffer
 
 A top chain has a lockup latch wherever it passes from one clock branch to
 another. A branch is the ``hclk`` tree, or one tap of the ``clk`` tree (the
-west region or one slice column of the south band). Each top chain in run T10
+west region or one slice column of the south band). Each top chain in run T13
 holds 14 such latches, ``scan_lockup_<bit>_<position>`` where position is the
-index of the flop that follows, and one more, ``scan_lockup_<bit>_out``,
-before its ``scan_out`` gate:
+index of the flop that follows (counted from 0), and one more,
+``scan_lockup_<bit>_out``, before its ``scan_out`` gate. Each chain runs
+through the ``hclk`` flops of the register block once, so it has one latch
+into them and one out of them:
 
 .. list-table::
    :header-rows: 1
@@ -348,36 +352,41 @@ before its ``scan_out`` gate:
      - ``clk`` flops
      - ``hclk`` flops
      - latches between ``clk`` taps
+     - latch from ``clk`` to ``hclk``
      - latch from ``hclk`` to ``clk``
      - latch before ``scan_out``
    * - 64
-     - 933
+     - 934
      - 29
-     - 13
+     - 12
+     - 1
      - 1
      - 1
    * - 65
-     - 932
+     - 933
      - 29
-     - 13
+     - 12
+     - 1
      - 1
      - 1
    * - 66
      - 933
-     - 28
-     - 13
+     - 29
+     - 12
+     - 1
      - 1
      - 1
    * - 67
-     - 932
-     - 29
-     - 13
+     - 934
+     - 28
+     - 12
+     - 1
      - 1
      - 1
 
-The slices hold 8 x 9,159 = 73,272 scan flops and the top 3,845, so the strip
-has 77,117. The chains of each level are within 0.1% of each other (1,144 and
-1,145 flops in the slice, 961 and 962 at the top). One full load takes 1,145
+The slices hold 8 x 9,160 = 73,280 scan flops and the top 3,849, so the strip
+has 77,129. The chains of each level are within 0.1% of each other (1,145
+flops in every slice chain, 962 and 963 at the top). One full load takes 1,145
 shift cycles, 11.45 us at 100 MHz.
 
 Inversion
@@ -385,10 +394,10 @@ Inversion
 
 A scan flop passes its ``SI`` value on inverted, because ``QN`` is its only
 output. The lockup latch and the ``test_mode`` gate do not invert. So a chain
-of n scan flops returns its input inverted when n is odd: slice chain 0 and
-top chain 64 are not inverted, and every other chain is (runs S8 and T10). A
-flush pattern such as 0011 repeated comes out of ``scan_out[1]`` after 1,145
-shift cycles as 1100 repeated.
+of n scan flops returns its input inverted when n is odd: every slice chain
+and top chain 64 are inverted, and top chains 65 to 67 are not (runs S10 and
+T13). A flush pattern such as 0011 repeated comes out of ``scan_out[1]``
+after 1,145 shift cycles as 1100 repeated.
 
 The same rule places a value in a given flop. Counting the flop next to
 ``scan_in`` as position 1, the value v reaches the flop at position p as
@@ -428,7 +437,7 @@ faults are not covered by scan:
      - ``hclk``
      - cleared asynchronously by ``hresetn`` itself
 
-The counts are those of the strip's final netlist of run T10 (28
+The counts are those of the strip's final netlist of run T13 (28
 ``DFFASRHQNx1`` and 114 ``DFFHQNx1``).
 
 Scan results
@@ -446,34 +455,36 @@ Scan results
        polarity the table above, with no mismatch and no unknown over 256 or
        more compared cycles per chain. ``scan_out`` is low after
        ``SCAN_MODE`` is left.
-     - T10 with S8
+     - T13 with S10
    * - flops reached from no ``scan_in``
-     - none at either level
-     - T10 with S8
+     - none at either level (9,160 scan flops in the slice, 3,849 at the top)
+     - T13 with S10
    * - chain balance and lockup placement (``scripts/check_floorplan.py`` on
        the final databases)
-     - pass: 1,144 to 1,145 flops per slice chain, 961 to 962 per top chain,
+     - pass: 1,145 flops in every slice chain, 962 to 963 per top chain,
        a lockup latch at every change of clock branch and none after a
        synchronizer's first stage
-     - S8, T10
+     - S10, T13
    * - sign-off timing in ``shift``, slice
-     - pass at every corner
-     - S8
+     - pass at every corner: setup +542.1 ps at the slow corner, hold
+       +1.6 ps at the fast corner
+     - S10
    * - sign-off timing in ``shift``, strip
-     - setup +509.3 ps and ``scan_out`` +352.6 ps at the slow corner. Hold
-       fails by 13.0 ps at the fast corner on 36 endpoints between bus-pipeline
-       stages (``g_slice[2].u_bist_stage``), the same paths as in ``func``.
-     - T10
+     - pass at every corner: setup +540.0 ps and ``scan_out`` +376.9 ps at
+       the slow corner, hold +2.9 ps at the fast corner (a path between
+       stages of ``g_slice[6].u_bist_stage``, the same path as in ``func``)
+     - T13
    * - static IR drop in scan shift at 100 MHz, both levels
-     - pass: 0.490% on VDD and 0.460% on VSS against 2.4%
+     - pass: 0.509% on VDD and 0.499% on VSS against 2.4%
        (``scripts/ir_shift.sh``)
-     - T10 with S8
+     - T13 with S10
 
 The shift simulation runs the netlists without cell delays, so it checks the
 connections and polarities of the chains, not their timing. Timing rests on
-the sign-off mode ``shift``, where the strip still misses hold by 13.0 ps on
-functional paths between bus stages. Those paths matter in a capture cycle,
-not in shift. No pattern generator has been run on the netlists, so no fault
+the sign-off mode ``shift``, which passes at both levels. The project's flat
+timing across the levels passes in ``shift`` too (T13 with S10), with
++357.5 ps of setup at the slow corner and +1.6 ps of hold at the fast
+corner. No pattern generator has been run on the netlists, so no fault
 coverage is known.
 
 Memory BIST
@@ -561,7 +572,7 @@ a count down to zero, so one cycle longer than its value).
      - hold and settle only
 
 The netlist BIST simulation measured ``rb_ready`` held for 1,388 core cycles in
-each of its three runs (run T10 with S8), which agrees with the table. The
+each of its three runs (run T13 with S10), which agrees with the table. The
 request itself reaches the controller 3 to 4 core cycles after the ``tck`` edge
 that leaves Update-IR, or after the ``hclk`` edge that ends the write, and
 busy reaches the TAP and the register block through two synchronizer stages
@@ -570,7 +581,7 @@ of their own clocks.
 At 1.0 GHz a run takes 1.44 us, which is 72 ``tck`` periods at 50 MHz. The
 netlist simulation, which polls ``MBIST_STATUS`` back to back, saw the result
 after three captures, 2,660 core cycles after the load of ``MBIST_RUN``
-(T10 with S8).
+(T13 with S10).
 
 From the TAP
 ~~~~~~~~~~~~
@@ -669,16 +680,16 @@ Bit 4s + m of the fail map belongs to macro m of slice s. It is bit 4s + m of
      - ``u_staging/u_ram_hi/u_macro``
      - (90.936, 133.776), R0
 
-Places are from the final slice database of run S8. Slice s is placed in R0
+Places are from the final slice database of run S10. Slice s is placed in R0
 with its lower left corner at x = 40.176 + 136.944s um, y = 20.04 um (run
-T10), so macro 1 of slice 3 has its lower left corner at (452.088, 140.616) in
+T13), so macro 1 of slice 3 has its lower left corner at (452.088, 140.616) in
 the strip.
 
 In the final netlists the slices are the instances ``g_slice[0].u_slice`` to
 ``g_slice[7].u_slice`` of ``vyatka_cce`` (escaped names), and inside
 ``cce_slice`` the macro names are flat escaped names that keep their
 hierarchy with ``/``, for example ``\u_history/u_ram_hi/u_macro``. The full path
-of each macro, checked against the final netlists of S8 and T10:
+of each macro, checked against the final netlists of S10 and T13:
 
 
 =======  ==========  =====  =  =================================================
@@ -746,7 +757,7 @@ the register block.
      - 0x00000002, 0xFFFFFFFF
      - pass, every macro named
 
-All three runs are from run T10 with S8.
+All three runs are from run T13 with S10.
 
 What the BIST does not cover:
 
@@ -758,7 +769,8 @@ What the BIST does not cover:
   pins, and the kit's macros are abstract views, so the simulation shows the
   sequencing and the fail logic, not bit-cell behaviour.
 - At speed, the BIST bus depends on the strip's timing in ``bist``. In run
-  T10 that mode misses hold by 13.0 ps at the fast corner between stages of
-  ``g_slice[2].u_bist_stage`` (36 endpoints), which the strip's ECO stage is
-  meant to repair, and setup by 80.7 ps on ``meta_ready``, which BIST does not
-  use.
+  T13 that mode passes sign-off at every corner. The worst hold is +2.9 ps
+  at the fast corner, on a path between two stages of slice 6's BIST bus
+  (``g_slice[6].u_bist_stage``), so the bus has little hold margin. Setup is
+  at least +56.7 ps at the slow corner, on the metadata outputs, which BIST
+  does not use.

@@ -61,7 +61,7 @@ in ``shift`` as a generated clock of ``clk`` at its own pin (commit
 ``7df5b52``), and paths between the two are timed as paths of one clock.
 The functional crossings from ``hclk`` into core-clock ``D`` inputs
 (``u_regs/meta_idle`` and the acknowledge synchronizers, 19 endpoints) then
-read -769 ps of hold, because the core clock's tree is about 700 ps longer.
+read -769 ps of hold at the slow corner, because the core clock's tree is about 800 ps longer there.
 Their hold is not checked in ``shift``: ``scan_en`` deselects ``D`` in every
 shift cycle, and the test description now has the tester pulse ``clk`` or
 ``hclk`` in a capture cycle, never both. Scan paths end at ``SI`` or at a
@@ -96,9 +96,15 @@ again.
    * - hold, fast corner, every mode
      - -5.2 ps (1 endpoint)
      - +2.9 ps
+   * - port skew at the port registers, slow corner
+     - passes
+     - 18.8 ps (limit 50)
+   * - IR drop, VDD and VSS
+     - 1.71% and 1.61%
+     - 1.71% and 1.61% (386.6 mW)
    * - verdict
      - SIGNOFF FAIL, 26 pass
-     - VERDICT
+     - SIGNOFF PASS, 29 pass
 
 Flat timing
 -----------
@@ -122,12 +128,19 @@ Flat timing
      - +18.8 ps
    * - hold, fast
      - -8.9 ps (21 endpoints)
-     - +1.6 ps
+     - +1.6 ps inside every slice (S10's own worst path); +6.5 ps across a boundary
    * - skew across a slice boundary, slow
      - 44.6 ps
      - 17.8 ps (limit 30)
 
-All six sessions met their figures, but the first run of the script failed
+The run ends in::
+
+    SIGNOFF PASS vyatka_cce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 64 min 30 s, nearly all of it DRC (3,863 s, which started with the other checks). ``record`` is not applicable in a run that
+writes the record (``runs/signoff.csv``).
+
+All six flat sessions met their figures, but the first run of the script failed
 on a warning that it did not know, which OpenSTA gives for ``hclk`` in
 ``shift``::
 
@@ -140,7 +153,34 @@ allows that warning by its full text, and the run was repeated (below).
 Own checks
 ----------
 
-OWN_CHECKS
+Each ran as its make target with the ``-o`` above, on T13 with S10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``sim-scan-netlist``
+     - pass: all 68 chains (slice chains 1,145 flops, top chains 962 and 963)
+   * - ``sim-scan-netlist-bad``
+     - refused as it must be: a bypassed flop in chain 2 of the slice, and
+       ``scan_en`` changed within a 5 ns cycle
+   * - ``sim-bist-netlist``
+     - pass: March C- from the TAP, a stuck bit read back with its macro
+       through the TAP and the register block
+   * - ``sim-bist-netlist-bad``
+     - refused as it must be: a fail map checked against the wrong macro
+   * - ``sim-reset-x``
+     - pass
+   * - ``check-strip``
+     - pass: SLVT 18.7% of the strip's cells (top 9.6%), outline 5.80:1
+   * - ``check-floorplan-final``
+     - pass at both levels
+   * - ``ir-shift``
+     - pass: 0.509% on VDD and 0.499% on VSS in scan shift (slice 0.107%,
+       top 0.403%), typical corner
+   * - ``flat-timing``
+     - see above
 
 Open
 ----
@@ -148,7 +188,14 @@ Open
 - T13 is not built from a clean checkout: its stages up to the ECO are
   T12's, run from the floorplan at ``181a1ee``. ``make signoff`` from a
   clean checkout now runs the trim after the strip's ECO.
-- Flat hold at the fast corner is +1.6 ps, on ``cs_ready`` into slices 5 and
-  6, whose path cells have no slower flavour left. A hold buffer there needs
-  a route; the ECO's margin of 12 ps on slice inputs was spent when its full
-  route moved the slices' clock.
+- Flat hold at the fast corner is +1.6 ps on a scan path inside
+  ``u_delta`` of every slice, which is S10's own worst hold, and +6.5 ps on
+  the worst path across a slice boundary (``cs_ready[6]`` into slice 6).
+  The two ``cs_ready`` paths that the trim left under its margin have no
+  slower flavour on them, so more margin there needs a hold buffer and a
+  route.
+- The trim balances the clock at the slow corner, where the boundary skew
+  is judged. RVT and SLVT buffers do not scale alike across corners, so the
+  slices' ``clk`` pins are 8.8 ps apart at the slow corner and 31.4 ps at
+  the fast one (one corner a session, OpenSTA on the final database).
+  Every hold check and the port skew at every corner pass.

@@ -45,7 +45,8 @@ release has been made.
   path of one clock (T12: -5.0 ns as a crossing).
 - The project's own checks on the final databases of T13 and S10: flat
   timing in every mode at both corners (setup +37.5 ps, hold +1.6 ps at the
-  fast corner, skew across the slice boundary 17.8 ps against 30), scan
+  fast corner inside each slice and +6.5 ps across a boundary, skew across
+  the slice boundary 17.8 ps against 30), scan
   shift through all 68 chains, March C- from the TAP with a stuck bit read
   back through the TAP and the register block (each with its bad run
   refused), the four-state reset run, the SLVT share (18.7%), the
@@ -111,13 +112,15 @@ checks judge is open on the databases of S10 and T13. What stays open:
   A clean build of the slice was started on a fresh clone at `78f2783`;
   its result is recorded in the closing state of `runs/runs.rst` when it
   ends. No release run has been made.
-- Flat hold at the fast corner is +1.6 ps, on `cs_ready` into slices 5 and
-  6. The trim found no slower flavour left on those two paths, and slices 5
-  and 6 ran out of faster chain buffers 4.7 and 6.3 ps short of the other
-  slices' clock arrival. A hold buffer there needs a route.
+- Margins are thin at the fast corner: flat hold is +1.6 ps inside every
+  slice (S10's own worst path) and +6.5 ps across a slice boundary
+  (`cs_ready[6]`), and the strip's sign-off hold is +2.9 ps. The trim
+  balances the clock at the slow corner, and the slices' `clk` pins spread
+  to 31.4 ps at the fast corner, because RVT and SLVT buffers do not scale
+  alike.
 - In `shift` the hold of the register block's crossings from `hclk` into
   core-clock `D` inputs is not checked, because the core clock's tree is
-  about 700 ps longer than the fabric clock's. The test description has
+  about 800 ps longer than the fabric clock's at the slow corner. The test description has
   the tester pulse `clk` or `hclk` in a capture cycle, never both; no
   bench checks a capture cycle.
 - Survivors of the mutants that cannot show at the ports are listed with
