@@ -76,7 +76,8 @@ Sign-off
 build/vyatka_cce/eco.odb -o build/cce_slice/final.gds -o
 build/cce_slice/views/cce_slice.lef signoff-top SIGNOFF_ARGS="--record -j 8"``
 ran every check on T13's final database with S10's views and GDS, at commit
-``6b69d23``. A first start at ``657b362`` was stopped after its timing
+``6b69d23``. The constraints committed later differ from those only in a
+comment. A first start at ``657b362`` was stopped after its timing
 checks, which passed in every mode and corner and failed only on the
 pending row of T12's slack misses; the row was removed and the run started
 again.
