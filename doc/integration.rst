@@ -565,6 +565,6 @@ it rather than by a run:
 - The SDC takes its mode from the environment variable ``SIGNOFF_MODE`` and
   sources the sign-off tool's helper for the mean clock arrival. Outside this
   flow the port budgets of this document have to be set by hand.
-- The hand-off views were last written from runs T12 and S10, as their
-  manifest says, and not yet from T13. T12 is not signed off, so the views
-  must be written again from T13 before they are used.
+- The views of runs T13 and S10 were written at commit ``70f4ad8`` (33
+  files, manifest run "T13 with S10"). They are not those of a release run,
+  which must write them again from the databases of one ``make signoff``.

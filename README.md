@@ -176,10 +176,9 @@ slow, fast and typical corners and the SDC of each mode at the slow and fast
 corners, with the slice's Liberty at three corners and the strip's at two.
 `build/handoff/MANIFEST.csv` lists each file's size and SHA-256, the run
 named by `HANDOFF_RUN`, the commit and whether the worktree was clean. It
-ran on the final databases of runs T12 and S10 (`HANDOFF_RUN="T12 with
-S10"`, with `-o` on the strip's final and floorplan stages): 33 files, three
-sessions of one thread at a time, at commit `9a76136` with the records of
-these runs not yet committed.
+ran on the final databases of runs T13 and S10 (`HANDOFF_RUN="T13 with
+S10"`, with the `-o` of T13 above): 33 files in 5 min 39 s, three sessions
+of one thread at a time, at commit `70f4ad8` with a clean worktree.
 
 The test command is `bash .ci/run`. It took 21 min 11 s on a clean clone
 with an empty HOME at commit `c88af09`, with the machine otherwise idle
