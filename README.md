@@ -180,9 +180,10 @@ ran on the final databases of runs T13 and S10 (`HANDOFF_RUN="T13 with
 S10"`, with the `-o` of T13 above): 33 files in 5 min 39 s, three sessions
 of one thread at a time, at commit `70f4ad8` with a clean worktree.
 
-The test command is `bash .ci/run`. It took 21 min 11 s on a clean clone
-with an empty HOME at commit `c88af09`, with the machine otherwise idle
-(28 min 28 s at `9a76136` at low priority beside the strip's ECO route). The testbench, mutants and coverage run beside the
+The test command is `bash .ci/run`. It took 21 min 55 s on a clean clone
+with an empty HOME at commit `70f4ad8`, beside a build of the slice on
+eight threads (21 min 11 s at `c88af09` with the machine otherwise idle).
+The testbench, mutants and coverage run beside the
 slice's flow through global placement, and the top's early run reads views
 of the globally placed slice. Results go to `build/`, which may be a link to
 a cache folder.
