@@ -183,6 +183,19 @@ Each ran as its make target with the ``-o`` above, on T13 with S10:
    * - ``flat-timing``
      - see above
 
+Release bars
+------------
+
+``signoff run signoff/vyatka_cce.toml --release -j 6 --out
+build/signoff/t13_release`` ran on the same databases at commit ``70f4ad8``,
+with ``signoff/pending`` empty, in 82 minutes beside a build of the slice::
+
+    SIGNOFF PASS vyatka_cce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` passes there against the figures that the first run wrote. This
+is no release run: the databases are not those of one ``make signoff`` from
+a clean checkout, and the slice's release bars were not run.
+
 Open
 ----
 
