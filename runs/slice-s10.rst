@@ -99,3 +99,21 @@ worst endpoint is a scan path inside ``u_delta`` (``slot[343]`` to
 ``slot[347]``). Flat timing reads hold inside a slice a few picoseconds
 worse than the slice alone, so this margin is thin at the strip. Slice
 mutant 11, the known survivor (``runs/mutants.rst``), was drawn again.
+
+Later runs on the same database
+-------------------------------
+
+``signoff run signoff/cce_slice.toml --release -j 4 --out
+build/signoff/s10_release`` ran at commit ``6e47270`` with
+``signoff/pending`` empty, in 44 minutes beside a build of the slice::
+
+    SIGNOFF PASS cce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That build started from a fresh clone at ``78f2783`` (``make NUM_CORES=8
+final-slice abstract-slice``) in a build folder of its own. Its global
+route gave S9's figures exactly (+29.5 ps setup, +25.0 ps hold), its
+routed database has the MD5 of S9's (``d5e15fb4...``), its detailed route
+took 1 h 30 min beside other runs, and its ECO found and split the same
+leaf and began the same full route (26,924 violations after the first
+pass). It had not reached its final stage when these records were
+committed, so whether its GDS equals S10's was not seen.

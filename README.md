@@ -109,9 +109,18 @@ checks judge is open on the databases of S10 and T13. What stays open:
 - `make signoff` has not run in one go from a clean checkout. S10's stages
   up to routing are S9's, and T13's up to the ECO are T12's, each built
   from committed files at the commits named above but over several runs.
-  A clean build of the slice was started on a fresh clone at `78f2783`;
-  its result is recorded in the closing state of `runs/runs.rst` when it
-  ends. No release run has been made.
+  At eight to ten threads the whole build takes about 2 h 50 min for the
+  slice (its detailed route and the ECO's full route about an hour each),
+  2 h 10 min for the strip and 65 min for the strip's sign-off. A build of
+  the slice from a fresh clone at `78f2783` on eight threads gave S9's
+  routed database byte for byte (same MD5) and its ECO repeated S10's (the
+  same leaf split, 26,924 violations after the first pass of the full
+  route, as in S10), but it had not reached its final stage when this state
+  was committed.
+- No release run has been made. `signoff run --release` on the present
+  databases passes at the strip (SIGNOFF PASS, 30 checks, run T13) and
+  at the slice (SIGNOFF PASS, 29 checks, run S10), but these are not the
+  databases of one `make signoff`.
 - Margins are thin at the fast corner: flat hold is +1.6 ps inside every
   slice (S10's own worst path) and +6.5 ps across a slice boundary
   (`cs_ready[6]`), and the strip's sign-off hold is +2.9 ps. The trim
