@@ -18,7 +18,10 @@ PYTHON ?= python3
 # line. DFFHQx4 has no scan twin: the flops stay DFFHQN for scan_replace.tcl.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+# ORFS's do- goals have no prerequisites among themselves, so under make -j
+# they would run side by side (synthesis read its canonical netlist before
+# it was written). Its steps run one at a time, each on NUM_CORES threads.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
 
 SCRIPTS = flow/scripts
