@@ -10,10 +10,10 @@ These notes give what chip integration needs to place, clock, reset and power
 the strip. Test access is described in the VYATKA-CCE test description.
 
 The figures below come from the final databases of slice run S10 and strip
-run T13 and from their sign-off runs, and each names its run. Both runs give
-SIGNOFF PASS, and the project's own checks pass on them. T13's stages up to
-its ECO were not built from a clean checkout, and no release run has been
-made, so the figures can still change.
+run T13 and from their sign-off runs, and each names its run. Release 1.0
+(runs S11 and T14, built by ``make signoff`` from a clean checkout) wrote
+the same GDS and netlists byte for byte, and its release runs give SIGNOFF
+PASS at both levels with the same figures.
 
 Outline
 -------
@@ -565,6 +565,5 @@ it rather than by a run:
 - The SDC takes its mode from the environment variable ``SIGNOFF_MODE`` and
   sources the sign-off tool's helper for the mean clock arrival. Outside this
   flow the port budgets of this document have to be set by hand.
-- The views of runs T13 and S10 were written at commit ``70f4ad8`` (33
-  files, manifest run "T13 with S10"). They are not those of a release run,
-  which must write them again from the databases of one ``make signoff``.
+- The views of release 1.0 were written by ``make handoff`` from the
+  release databases at commit ``5cad0e3`` (33 files, manifest run "release 1.0: S11 and T14", clean worktree).

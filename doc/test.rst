@@ -9,8 +9,9 @@ start and read BIST as well. The ports themselves are given in the interface
 specification, sections JTAG TAP (west edge) and Test ports.
 
 Chain lengths, lockup latches and macro instances below are read from the
-final databases of slice run S10 and strip run T13. Both runs are named beside
-their figures, because the figures will be refreshed from the release run.
+final databases of slice run S10 and strip run T13, which are named beside
+their figures. The databases of release 1.0 (runs S11 and T14) are the same
+layouts and netlists, so every figure holds for the release.
 
 TAP
 ---

@@ -19,31 +19,35 @@ use in a chip in `doc/integration.rst` and its production test in
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in a full `signoff run` of every mode:
-the slice in run S10 (28 checks) and the strip in run T13 (29 checks), and
-the project's own checks pass on the final databases of both. The databases
-are not yet the product of one `make signoff` from a clean checkout, so no
-release has been made.
+**Release 1.0** is commit `5cad0e3` (tag `v1.0`). `make signoff` on a fresh
+clone of it built both levels (slice run S11, strip run T14), reusing the
+slice's stages through detailed routing from an earlier fresh clone in the
+same build folder (see Open items), and
+`signoff run --release` gives **SIGNOFF PASS** at both: the slice with 29
+checks and the strip with 30. The project's own checks pass on the same
+databases, and `make handoff` wrote the views from them. The final GDS of
+both levels are byte for byte those of runs S10 and T13, which had been
+built stage by stage, so the figures below keep those runs' names. The
+record is `runs/release-1.0.rst`; this README and that record were
+committed after the release commit and change no stage's inputs.
 
-- The slice (run S10) ran the ECO stage of commit `f11b272` on S9's routed
-  database and was signed off at `181a1ee`. The ECO split the gated clock
-  leaf in `u_delta` whose four flops read 60.6 ps of clock-pin slew in S9,
-  and routed the slice again in full, clean. Setup is +37.5 ps, hold
-  +1.6 ps, clock-pin slew 52.3 ps against 60, port skew 14.2 ps, IR drop
-  0.262% on VDD and 0.283% on VSS against 0.4%.
-- The strip (run T13) is run T12's routed ECO database, built from the
-  floorplan at `181a1ee`, with the trim stage of `657b362` after it. The
-  ECO's full route had moved the slices' `clk` pins up to 48.5 ps apart,
-  and the trim brought them back by swapping the threshold-voltage flavour
-  of delay-chain buffers, with routing and placement kept
-  (`runs/top-t13.rst`). Its sign-off at `6b69d23` gives setup +56.7 ps in
-  `func` and `bist` and +376.9 ps in `shift`, hold +2.9 ps at the fast
-  corner, port skew 18.8 ps against 50, IR drop 1.71% on VDD and 1.61% on
-  VSS against 2.0%, and DRC and LVS pass. In `shift` the constraints now
-  take `hclk` as a copy of `clk`, since the tester drives both from one
-  source, which timed `scan_en` into the register block's scan flops as a
-  path of one clock (T12: -5.0 ns as a crossing).
-- The project's own checks on the final databases of T13 and S10: flat
+- The slice (S10, and S11 from `make signoff`) takes an ECO stage after
+  detailed routing. It split the gated clock leaf in `u_delta` whose four
+  flops read 60.6 ps of clock-pin slew after routing, and routed the slice
+  again in full, clean. Setup is +37.5 ps, hold +1.6 ps, clock-pin slew
+  52.3 ps against 60, port skew 14.2 ps, IR drop 0.262% on VDD and 0.283%
+  on VSS against 0.4%.
+- The strip (T13, and T14 from `make signoff`) takes an ECO stage with a
+  full route after detailed routing and a trim stage after that. The ECO's
+  route moved the slices' `clk` pins up to 48.5 ps apart, and the trim
+  brought them back by swapping the threshold-voltage flavour of
+  delay-chain buffers, with routing and placement kept
+  (`runs/top-t13.rst`). Setup is +56.7 ps in `func` and `bist` and
+  +376.9 ps in `shift`, hold +2.9 ps at the fast corner, port skew 18.8 ps
+  against 50, IR drop 1.71% on VDD and 1.61% on VSS against 2.0%, and DRC
+  and LVS pass. In `shift` the constraints take `hclk` as a copy of `clk`,
+  since the tester drives both from one source.
+- The project's own checks on the final databases of both levels: flat
   timing in every mode at both corners (setup +37.5 ps, hold +1.6 ps at the
   fast corner inside each slice and +6.5 ps across a boundary, skew across
   the slice boundary 17.8 ps against 30), scan
@@ -52,7 +56,9 @@ release has been made.
   refused), the four-state reset run, the SLVT share (18.7%), the
   floorplan and scan targets, and IR drop in scan shift (0.509%).
 
-Each figure names its run, and `runs/runs.rst` lists the runs.
+Each figure names its run, and `runs/runs.rst` lists the runs. S11 and T14
+wrote the same databases as S10 and T13, and their sign-off gave the same
+figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -104,23 +110,17 @@ named in its commit.
 ## Open items
 
 `signoff/pending` holds no row: nothing that `signoff` or the project's own
-checks judge is open on the databases of S10 and T13. What stays open:
+checks judge is open on the release databases. What stays open:
 
-- `make signoff` has not run in one go from a clean checkout. S10's stages
-  up to routing are S9's, and T13's up to the ECO are T12's, each built
-  from committed files at the commits named above but over several runs.
-  At eight to ten threads the whole build takes about 2 h 50 min for the
-  slice (its detailed route and the ECO's full route about an hour each),
-  2 h 10 min for the strip and 65 min for the strip's sign-off. A build of
-  the slice from a fresh clone at `78f2783` on eight threads gave S9's
-  routed database byte for byte (same MD5) and its ECO repeated S10's (the
-  same leaf split, 26,924 violations after the first pass of the full
-  route, as in S10), but it had not reached its final stage when this state
-  was committed.
-- No release run has been made. `signoff run --release` on the present
-  databases passes at the strip (SIGNOFF PASS, 30 checks, run T13) and
-  at the slice (SIGNOFF PASS, 29 checks, run S10), but these are not the
-  databases of one `make signoff`.
+- `make signoff` has not built both levels from an empty build folder in
+  one invocation. For release 1.0 the slice's stages through detailed
+  routing came from an earlier fresh clone of `78f2783` in the same build
+  folder (no slice input differs), reused by their keys, and the strip and
+  everything after the slice's routing were built in the release run. The
+  two sign-off steps inside make refused `--release` together with
+  `--record` and were run again by hand without `--record`, in the same
+  clone. From an empty folder the build takes about 5.5 hours at 8 to 12
+  threads, and the strip's sign-off about 50 minutes more (47 min for T14).
 - Margins are thin at the fast corner: flat hold is +1.6 ps inside every
   slice (S10's own worst path) and +6.5 ps across a slice boundary
   (`cs_ready[6]`), and the strip's sign-off hold is +2.9 ps. The trim
@@ -132,6 +132,10 @@ checks judge is open on the databases of S10 and T13. What stays open:
   about 800 ps longer than the fabric clock's at the slow corner. The test description has
   the tester pulse `clk` or `hclk` in a capture cycle, never both; no
   bench checks a capture cycle.
+- The slice's abstract takes its mean port-register arrival over 304
+  registers, and the slice sign-off's port-skew check counts 313. The
+  abstract leaves out `scan_en` and `test_mode` and reads the flow's
+  constraints; which nine registers differ was not looked into.
 - Survivors of the mutants that cannot show at the ports are listed with
   their reasons in `runs/mutants.rst`.
 
@@ -150,23 +154,18 @@ project's sign-off. Only SIGNOFF PASS counts as signed off.
     make bench              # signoff lock, design, bench, mutants, coverage at both levels
     make place-slice timing-slice
     make place-top timing-top
-    make -k -j3 signoff     # both levels to GDS (ECO and trim stages included), signoff run at each, then own-checks
-    make -j3 handoff NUM_CORES=1 HANDOFF_RUN=T13   # hand-off views of both levels in build/handoff
+    make NUM_CORES=12 -k -j3 signoff SIGNOFF_ARGS="--release -j 8"   # both levels to GDS, signoff run at each, own-checks
+    make -j3 handoff NUM_CORES=1 HANDOFF_RUN="release 1.0"           # hand-off views of both levels in build/handoff
     make own-checks         # flat timing, scan and BIST netlist runs, reset run, strip, floorplan, IR in shift
 
-`make signoff` has not yet run from a clean checkout in one go. For run
-S10, `make NUM_CORES=10 eco-slice final-slice abstract-slice` ran the
-slice's ECO on S9's routed database and `make signoff-slice
-SIGNOFF_ARGS="--record -j 4"` signed it off. For run T12, `make
-NUM_CORES=10 final-top` took the strip from the floorplan to GDS, ECO
-included. For run T13, `make NUM_CORES=8 -o build/vyatka_cce/eco.odb -o
-build/cce_slice/final.gds -o build/cce_slice/views/cce_slice.lef final-top`
-ran the trim and final stages on T12's ECO database, and the same `-o`
-with `-o build/vyatka_cce/final.gds -o build/vyatka_cce/floorplan.odb` and
-`signoff-top SIGNOFF_ARGS="--record -j 8"` ran its sign-off. The `-o` hold
-T12's stages, whose keys changed with the later constraints of `shift`.
-The own checks ran as their make targets one by one with the same `-o`;
-`make own-checks HOLD="-o ..."` passes them on to each check's make.
+The release was built by `make NUM_CORES=12 -k -j3 signoff` on a fresh
+clone of `5cad0e3` (`runs/release-1.0.rst`). `SIGNOFF_ARGS="--record"`
+renews `runs/signoff.csv` from the sign-off runs, and `--release` applies
+the release bars, which compare the figures with that file. The two cannot
+be given together. The Makefile's default of four threads makes a build
+from an empty folder take well over the 5.5 hours that it takes at 8 to 12.
+Stages held with `make -o` are passed to the own checks by `make
+own-checks HOLD="-o ..."`.
 
 The strip's flow after detailed routing is the ECO stage (`eco.tcl` with
 `top_eco.tcl`: clock balance, hold and slew repair, and a full route again)
@@ -184,14 +183,17 @@ netlist without physical-only cells and one with them, the LEF, SPEF at the
 slow, fast and typical corners and the SDC of each mode at the slow and fast
 corners, with the slice's Liberty at three corners and the strip's at two.
 `build/handoff/MANIFEST.csv` lists each file's size and SHA-256, the run
-named by `HANDOFF_RUN`, the commit and whether the worktree was clean. It
-ran on the final databases of runs T13 and S10 (`HANDOFF_RUN="T13 with
-S10"`, with the `-o` of T13 above): 33 files in 5 min 39 s, three sessions
-of one thread at a time, at commit `70f4ad8` with a clean worktree.
+named by `HANDOFF_RUN`, the commit and whether the worktree was clean. For
+release 1.0 it ran in the release clone at `5cad0e3` with a clean worktree
+(`HANDOFF_RUN="release 1.0: S11 and T14"`): 33 files in 4 min 7 s. 23 of
+them equal the earlier hand-off of T13 and S10 byte for byte. The SPEF
+differ in their date line, three slice SDC in the order of two derate
+lines, and the strip database in 8 bytes.
 
-The test command is `bash .ci/run`. It took 21 min 55 s on a clean clone
-with an empty HOME at commit `70f4ad8`, beside a build of the slice on
-eight threads (21 min 11 s at `c88af09` with the machine otherwise idle).
+The test command is `bash .ci/run`. It took 30 min 45 s on a clean clone
+with an empty HOME at commit `5cad0e3`, beside the release build's slice
+ECO on twelve threads (21 min 11 s at `c88af09` with the machine otherwise
+idle).
 The testbench, mutants and coverage run beside the
 slice's flow through global placement, and the top's early run reads views
 of the globally placed slice. Results go to `build/`, which may be a link to
