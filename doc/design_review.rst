@@ -6,8 +6,11 @@ review worked concrete cases through the plan step by step (queue occupancy,
 resets and mode changes, budgets across the levels and corners, the power and
 test plans) and kept only faults that a case could show. Findings 1 to 12 came
 from the first review. Findings 13 to 16 came from a second reading of the plan
-after those fixes were in. Each fix is now part of the specification, the
-interface specification or both.
+after those fixes were in. Findings P1 to P5 came from a reading of the power
+plan of release 1.1 (macro clock gates, a staging bypass and more register
+gating) against the released RTL, flow hooks, testbench and macro models.
+Each fix is now part of the specification, the interface specification or
+both.
 
 Each row names the testbench run or the sign-off run that must show that the
 fix holds, and its state at the commit named in the README. The testbench
@@ -183,6 +186,59 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        reset.
      - ``test=reset_fabric``
      - passes
+   * - P1
+     - Separate read and write clock gates on a staging register file stop
+       ``rclk`` in the write-only passes of March C-. The macro model counts
+       writes on ``rclk``, so the March watch fails in ``test=bist_tap``.
+     - high
+     - One gate per macro for both clock pins, open in any cycle with a read
+       or a write, BIST included (``u_macro_gate`` in each macro wrapper).
+     - ``test=bist_tap``, ``test=bist_regs``, the BIST run on the final
+       netlist
+     - RTL runs pass; netlist run open
+   * - P2
+     - The clock-tree hooks took every macro clock pin off its net and put
+       all of a macro's pins back on the net of its first pin. With two gated
+       nets a write would happen only in read cycles.
+     - high
+     - One gated net per macro. The hooks take each macro's pins and its own
+       gate off the tree and connect that gate's net again.
+     - sign-off ``gatesim``, ``equiv``, ``rtl``, the BIST run on the final
+       netlist
+     - open
+   * - P3
+     - With no sinks on the gated net while the tree is built, the old hook
+       drove the macro pins straight from a bare gate: about 90 ps of slew at
+       the typical corner against 60 ps, 76 ps more delay at the slow corner
+       and about 37 ps less hold at the fast corner on the 688 macro inputs.
+     - high
+     - The gate is fed from the tree two levels above the nearest register
+       leaf and drives the pins through a clock buffer beside the macro, so
+       gate and buffer stand in for the two buffers above the registers. The
+       gate cell is the existing ``ICGx2``, which the four-state reset run
+       already models.
+     - sign-off ``clocks``, ``slack`` at both corners, flat timing, the
+       four-state reset run
+     - reset run passes; layout open
+   * - P4
+     - A staging bypass of one register gives a 15-cycle latency in place of
+       the macro path's write on one edge and registered read on the next,
+       and the testbench wants exactly 16.
+     - high
+     - Two 128-bit bypass stages, selected as the macro read is, so the bypass
+       takes the macro path's cycles.
+     - ``test=workload``, ``test=backpressure``
+     - passes
+   * - P5
+     - The fallback for a missed power goal or a new mutant survivor cannot
+       pass ``--release``, which allows nothing open, and an extra testbench
+       does not count at a release.
+     - medium
+     - A missed goal or an unanswered survivor is listed in
+       ``signoff/pending``, and the release is then SIGNOFF OPEN, which the
+       README states as not signed off.
+     - README and ``signoff/pending`` at the release
+     - open
 
 The stock behavioural model of ``fakeregfile_128x64`` in the platform is
 single-port and writes ``new | old``. The staging and BIST simulations therefore

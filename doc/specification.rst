@@ -69,6 +69,18 @@ so the 512-bit datapath has no stall enable. Back-pressure from L2 or from the
 coalescer fills the queues, stops the reservations and holds tiles in the
 staging buffer, and ``rb_ready`` falls when the staging buffer is nearly full.
 
+At full rate without back-pressure the staging buffer holds nothing that the
+next stage could not take at once, yet writing each beat into the register
+files and reading it back costs more power than all of the slice's flops. So
+a beat that finds the buffer empty and is scheduled in the cycle of its write
+goes past the macros: one 128-bit register takes it at the edge where the
+write would have been, and a second one at the edge of the read, so the
+bypass has exactly the cycles of the macro path. The read data of the buffer
+is the second register whenever the last beat read went that way. Pointers
+and counters move as for a written beat, and the macros stay idle. After a
+stall the backlog drains at one beat a cycle while new beats keep arriving,
+so the buffer stays in use until the input pauses.
+
 Leaving the staging buffer, the endpoint unit folds each beat into the running
 per-channel minimum and maximum and assembles the 512-bit tile. The eight
 endpoints form the tile's key. The history match compares the key with every
@@ -92,7 +104,8 @@ the output queue.
    * - staging buffer
      - ``cce_staging``
      - 128-beat FIFO in two ``fakeregfile_128x64`` (bits 63:0 and 127:64 of a
-       beat at one address), read scheduling and the reservation counters
+       beat at one address), the bypass registers, read scheduling and the
+       reservation counters
    * - endpoint unit
      - ``cce_endpoint``
      - per-channel minimum and maximum over the four beats, tile assembly
@@ -121,7 +134,13 @@ the output queue.
        macro, the drained report
 
 Each macro sits behind a wrapper (``cce_sram_history``, ``cce_sram_staging``)
-that holds its BIST muxes and its comparator.
+that holds its BIST muxes, its comparator and its clock gate. The macro models
+take their clock power on every edge, whatever the enables say, so each macro
+gets one gate that is open in any cycle with a read or a write, BIST included.
+A staging register file has one gate for both of its clock pins, because
+March C- writes without reading and the write must still see ``rclk``. The
+gate's test pin is tied low, since the enables are off in scan shift and the
+macros are not scanned.
 
 History
 ~~~~~~~
@@ -856,6 +875,16 @@ made at the slow corner, where the boundary skew is judged, and the two
 flavours do not scale alike across corners, so the slices' pins spread
 more at the fast corner (run T13: 8.8 ps apart at the slow corner, 31.4 ps
 at the fast one).
+
+Inside the slice the tool builds one tree for the registers and clock gates.
+It would put the SRAMs on a tree of their own, clocked well before the
+registers, so each macro's clock gate and pins are held off the tree while it
+is built. The gate is then fed from the tree two levels above the register
+leaf nearest to the macro, and drives the macro's pins through a clock buffer
+beside it, so that gate and buffer stand where the two buffers above those
+registers stand. A bare gate on the pins would give about 90 ps of slew at the
+typical corner against the limit of 60 ps, and a leaf shared with registers
+slowed them to 157 ps.
 
 A lockup latch stands beside the flop that it feeds and takes the clock of
 the flop before it, which can be some way off. A latch more than 25 um from

@@ -23,6 +23,7 @@ module cce_sram_history (
   logic macro_write;
   logic [5:0] macro_addr;
   logic [255:0] macro_write_data;
+  logic macro_clock;
   logic check;
   logic expected;
 
@@ -36,8 +37,17 @@ module cce_sram_history (
   assign macro_addr = bist_select ? bist_addr[5:0] : addr;
   assign macro_write_data = bist_select ? {256{bist_data}} : write_data;
 
-  fakeram7_64x256 u_macro (
+  // Clock only in cycles with an access. The test pin is tied low because
+  // the enable is off in scan shift.
+  cce_clock_gate u_macro_gate (
     .clk(clk),
+    .enable(macro_enable),
+    .test_enable(1'b0),
+    .gated_clk(macro_clock)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk(macro_clock),
     .ce_in(macro_enable),
     .we_in(macro_write),
     .addr_in(macro_addr),

@@ -24,6 +24,7 @@ module cce_sram_staging (
   logic [6:0] macro_read_addr;
   logic [6:0] macro_write_addr;
   logic [63:0] macro_write_data;
+  logic macro_clock;
   logic check;
   logic expected;
 
@@ -35,13 +36,22 @@ module cce_sram_staging (
   assign macro_write_addr = bist_select ? bist_addr : write_addr;
   assign macro_write_data = bist_select ? {64{bist_data}} : write_data;
 
-  // Both ports run on the core clock
+  // One gate for both ports, open in any cycle with a read or a write. The
+  // BIST model counts writes on rclk, so the two ports must never stop apart.
+  // The test pin is tied low because the enables are off in scan shift.
+  cce_clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(macro_read || macro_write),
+    .test_enable(1'b0),
+    .gated_clk(macro_clock)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
+    .rclk(macro_clock),
     .ren_in(macro_read),
     .raddr_in(macro_read_addr),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(macro_clock),
     .wen_in(macro_write),
     .waddr_in(macro_write_addr),
     .wdata_in(macro_write_data),

@@ -4,6 +4,8 @@
 // back the unused beats once the encoding is chosen and every beat and code as
 // it leaves. The later beats of a started tile follow as soon as they are
 // written, so a tile can be read out while its last beats are still arriving.
+// A beat that finds the buffer empty and is scheduled at once skips the
+// macros and takes two registers, with the macro path's cycles.
 module cce_staging
   import cce_pkg::*;
 (
@@ -56,6 +58,15 @@ module cce_staging
   logic schedule;
   logic [8:0] occupancy;
 
+  logic bypass;
+  logic read_bypass;
+  logic data_bypass;
+  logic bypass_write_clock;
+  logic bypass_read_clock;
+  logic [127:0] bypass_write_data;
+  logic [127:0] bypass_read_data;
+  logic [127:0] macro_read_data;
+
   // Read scheduling
   assign available = (stored != 8'd0) || write_valid;
   assign reserve_ok = (beat_credits >= BEAT_CREDIT_BITS'(4)) && (code_credits != '0);
@@ -100,6 +111,48 @@ module cce_staging
     end
   end
 
+  // Bypass. With nothing stored, the beat scheduled in the cycle of its write
+  // is that beat, so two registers can stand in for the write and the read one
+  // cycle later, and the macros stay idle. read_data keeps the last beat read,
+  // as the macros' outputs do.
+  assign bypass = write_valid && schedule && (stored == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_bypass <= 1'b0;
+      data_bypass <= 1'b0;
+    end else begin
+      read_bypass <= bypass;
+      if (read_enable) begin
+        data_bypass <= read_bypass;
+      end
+    end
+  end
+
+  cce_clock_gate u_bypass_write_gate (
+    .clk(clk),
+    .enable(bypass),
+    .test_enable(scan_en),
+    .gated_clk(bypass_write_clock)
+  );
+
+  always_ff @(posedge bypass_write_clock) begin
+    bypass_write_data <= write_data;
+  end
+
+  cce_clock_gate u_bypass_read_gate (
+    .clk(clk),
+    .enable(read_bypass),
+    .test_enable(scan_en),
+    .gated_clk(bypass_read_clock)
+  );
+
+  always_ff @(posedge bypass_read_clock) begin
+    bypass_read_data <= bypass_write_data;
+  end
+
+  assign read_data = data_bypass ? bypass_read_data : macro_read_data;
+
   // Reservation counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,10 +184,10 @@ module cce_staging
     .rst_n(rst_n),
     .scan_en(scan_en),
     .bist_select(bist_select),
-    .read_enable(read_enable),
+    .read_enable(read_enable && !read_bypass),
     .read_addr(read_addr),
-    .read_data(read_data[63:0]),
-    .write_enable(write_valid),
+    .read_data(macro_read_data[63:0]),
+    .write_enable(write_valid && !bypass),
     .write_addr(write_pointer),
     .write_data(write_data[63:0]),
     .bist_valid(bist_valid),
@@ -149,10 +202,10 @@ module cce_staging
     .rst_n(rst_n),
     .scan_en(scan_en),
     .bist_select(bist_select),
-    .read_enable(read_enable),
+    .read_enable(read_enable && !read_bypass),
     .read_addr(read_addr),
-    .read_data(read_data[127:64]),
-    .write_enable(write_valid),
+    .read_data(macro_read_data[127:64]),
+    .write_enable(write_valid && !bypass),
     .write_addr(write_pointer),
     .write_data(write_data[127:64]),
     .bist_valid(bist_valid),

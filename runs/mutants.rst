@@ -58,6 +58,11 @@ draws differ in a few places, and survivor numbers are those of each run.
      - 96.7% (29 of 30)
      - 90% (18 of 20)
      - 10, 98, 103
+   * - slice
+     - SRAM clock gates and staging bypass (release 1.1 RTL)
+     - 93.3% (28 of 30)
+     - 90% (18 of 20)
+     - 11, 27, 99, 105
 
 The two rows of RTL b995def come from ``--only lock,design,bench,mutants,coverage``
 at each level, and coverage passed at both. Slice survivor 27 is the
@@ -66,6 +71,17 @@ numbered afresh). Slice survivor 103 is now the reset of the packer's
 ``stage_valid`` held off. We reasoned, without a proof, that it cannot be
 caught: the register takes its input from stages that are in reset, so it is
 cleared within two cycles of the specified 16-cycle reset anyway.
+
+The slice row of the release 1.1 RTL comes from ``--only mutants,coverage``
+on the RTL with the SRAM clock gates and the staging bypass, and coverage
+passed. Survivors 11, 27 and 105 are the expressions of 11, 27 and 103 above.
+Survivor 99 is new: ``bypass`` stuck at 0 in the write enable of the low
+staging file, so a beat that takes the bypass is also written into the
+macro. The read pointer passes that address with the beat, and the next write
+there comes before any read of it, so only the macro's power changes. The
+locked testbench does not watch functional macro writes, and signoff's rules
+set aside idle pins and unused reads but not an extra write, so the mutant
+stays a survivor. This is reasoning, not a proof.
 
 The earlier two rows come from ``make bench`` (``--only
 lock,design,bench,mutants,coverage``) on the RTL after the two changes that

@@ -91,3 +91,9 @@ reason = "scan flops, chains, lockup latches and the scan_out gates are added by
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch ends each of the eight chains before its scan_out port, so that hold holds where the chain leaves the slice"
+
+# Workload power of release 1.1: the strip's 309 mW less the top's own
+# 11.8 mW, shared by eight slices, with margin (specification, Power plan)
+[[goal]]
+figure = "power_mw"
+max = 37.0

@@ -115,3 +115,8 @@ from = ["scan_in"]
 to = ["g_slice[*].u_slice.scan_in"]
 reason = "scan_in is held by the tester outside scan shift and reaches only scan inputs that scan_en deselects, so it is timed in shift alone"
 
+
+# Workload power of release 1.1 (specification, Power plan)
+[[goal]]
+figure = "power_mw"
+max = 309.0

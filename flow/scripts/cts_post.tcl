@@ -31,65 +31,84 @@ proc register_nets {root} {
     return $found
 }
 
-# Each SRAM gets a clock buffer of its own at its clock pins, fed from the
-# net above the leaf of the register nearest to it. Hung on that leaf itself,
-# the macro's pin and the wire to it slowed the leaf's registers to 157 ps of
-# slew and drew the leaf buffer's current from a single rail.
-set macro_pins {}
-foreach entry $::macro_clock_pins {
-    dict lappend macro_pins [lindex $entry 0] [lrange $entry 1 2]
+# The input net of the buffer that drives a net, or "" where no buffer does
+proc net_above {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL"} {
+        return ""
+    }
+    return $above
 }
-dict for {inst_name pins} $macro_pins {
+
+# Each SRAM's clock gate is fed from the tree two levels above the leaf of the
+# register nearest to the SRAM, and drives the SRAM's pins through a clock
+# buffer, so that gate and buffer stand in for the two buffers above the
+# registers. A bare gate on the pins gave about 90 ps of slew at the typical
+# corner, and a leaf shared with registers slowed them to 157 ps.
+set sram_levels 2
+foreach entry $::macro_clocks {
+    lassign $entry inst_name pins gate_name gated_name root_name
     set inst [$block findInst $inst_name]
-    lassign [lindex $pins 0] pin net_name
-    set iterm [$inst findITerm $pin]
-    lassign [$iterm getAvgXY] found x y
-    set best ""
+    set gate [$block findInst $gate_name]
+    set gated_net [$block findNet $gated_name]
+    lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
+
+    set leaf ""
     set best_distance 1e30
-    dict for {leaf registers} [register_nets [$block findNet $net_name]] {
+    dict for {net registers} [register_nets [$block findNet $root_name]] {
         foreach register $registers {
             lassign [$register getLocation] rx ry
             set distance [expr {abs($rx - $x) + abs($ry - $y)}]
             if {$distance < $best_distance} {
-                set best $leaf
+                set leaf $net
                 set best_distance $distance
             }
         }
     }
-    if {$best eq ""} {
-        set best $net_name
+    if {$leaf eq ""} {
+        utl::error FLW 31 "cts_post.tcl: no register clock leaf found for $inst_name"
     }
-    set leaf [$block findNet $best]
-    set feed ""
-    set driver [$leaf getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        set feed [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$feed eq "" || $feed eq "NULL"} {
-        foreach entry $pins {
-            [$inst findITerm [lindex $entry 0]] connect $leaf
+    set feed [$block findNet $leaf]
+    for {set level 0} {$level < $sram_levels} {incr level} {
+        set above [net_above $feed]
+        if {$above eq ""} {
+            break
         }
-        utl::info FLW 31 "cts_post.tcl: $inst_name on $best, [format %.1f [expr {$best_distance / $dbu}]] um from its register"
-        continue
+        set feed $above
     }
+    [$gate findITerm CLK] connect $feed
+
+    set leaf_driver [[$block findNet $leaf] getFirstOutput]
     set name "clkbuf_sram_[string map {/ _} $inst_name]"
-    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set buffer [odb::dbInst_create $block [[$leaf_driver getInst] getMaster] $name]
     set sram_net [odb::dbNet_create $block "clknet_sram_[string map {/ _} $inst_name]"]
     $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $sram_net
-    foreach entry $pins {
-        [$inst findITerm [lindex $entry 0]] connect $sram_net
+    foreach pin $pins {
+        [$inst findITerm $pin] connect $sram_net
     }
+
+    # Buffer beside the pins, gate beside the buffer, both outside the macro
     set macro_box [$inst getBBox]
+    set buffer_width [[$buffer getMaster] getWidth]
+    set gate_width [[$gate getMaster] getWidth]
     if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-        set x [expr {[$macro_box xMax] + 2 * $dbu}]
+        set buffer_x [expr {[$macro_box xMax] + 2 * $dbu}]
+        set gate_x [expr {$buffer_x + $buffer_width + $dbu}]
     } else {
-        set x [expr {[$macro_box xMin] - 2 * $dbu - [[$buffer getMaster] getWidth]}]
+        set buffer_x [expr {[$macro_box xMin] - 2 * $dbu - $buffer_width}]
+        set gate_x [expr {$buffer_x - $dbu - $gate_width}]
     }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setLocation [expr {int($buffer_x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 31 "cts_post.tcl: $inst_name on $name, fed from [$feed getName] above $best"
+    $gate setLocation [expr {int($gate_x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    utl::info FLW 31 "cts_post.tcl: $inst_name on $name behind $gate_name, fed from [$feed getName], $level levels above $leaf"
 }
 
 # Port budgets now count from the built tree, so the constraints are read

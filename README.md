@@ -19,7 +19,30 @@ use in a chip in `doc/integration.rst` and its production test in
 
 ## Status
 
-**Release 1.0** is commit `5cad0e3` (tag `v1.0`). `make signoff` on a fresh
+| release | commit | state |
+|---|---|---|
+| 1.0 | `5cad0e3` | SIGNOFF PASS at both levels with `--release` (runs S11, T14) |
+| 1.1 | not yet | power recovery in progress: strip at most 309.0 mW, slice at most 37.0 mW, every 1.0 target kept |
+
+Release 1.0 stays buildable from its commit: `git checkout 5cad0e3` in a
+clone with an empty `build/`, then `make NUM_CORES=12 -k -j3 signoff
+SIGNOFF_ARGS="--release -j 8"`. A tag `v1.0` was made on that commit where
+the release was built, but tags do not travel with the repository, so the
+commit is the name of the release.
+
+**Release 1.1** is in progress. Its baseline is `runs/power-1.0.rst`: the
+slice draws 46.84 mW in the workload (S10), 30.31 mW of it in the four
+SRAMs, whose clocks ran free, and the strip 386.6 mW (T13). The RTL now
+gives each SRAM one clock gate, open in any cycle with an access, and the
+staging buffer a bypass of two 128-bit registers taken while it is empty,
+with the macro path's cycles. The testbench passes unchanged on that RTL
+(input 128.02 GB/s, latency 16 cycles) and every beat of the workload takes
+the bypass. The flow's clock hooks feed each SRAM gate from the register
+tree and drive the pins through a buffer beside the macro. A `[[goal]]` on
+`power_mw` stands in each level's configuration. The figures in the rest of
+this section are release 1.0's until the 1.1 runs are recorded.
+
+**Release 1.0** is commit `5cad0e3`. `make signoff` on a fresh
 clone of it built both levels (slice run S11, strip run T14), reusing the
 slice's stages through detailed routing from an earlier fresh clone in the
 same build folder (see Open items), and
