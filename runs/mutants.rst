@@ -63,6 +63,11 @@ draws differ in a few places, and survivor numbers are those of each run.
      - 93.3% (28 of 30)
      - 90% (18 of 20)
      - 11, 27, 99, 105
+   * - top
+     - SRAM clock gates and staging bypass (release 1.1 RTL)
+     - 96.7% (29 of 30)
+     - 90% (18 of 20)
+     - 10, 99, 104
 
 The two rows of RTL b995def come from ``--only lock,design,bench,mutants,coverage``
 at each level, and coverage passed at both. Slice survivor 27 is the
@@ -73,8 +78,9 @@ caught: the register takes its input from stages that are in reset, so it is
 cleared within two cycles of the specified 16-cycle reset anyway.
 
 The slice row of the release 1.1 RTL comes from ``--only mutants,coverage``
-on the RTL with the SRAM clock gates and the staging bypass, and coverage
-passed. Survivors 11, 27 and 105 are the expressions of 11, 27 and 103 above.
+on the RTL with the SRAM clock gates and the staging bypass, the top row from
+``--only lock,design,bench,mutants,coverage``, and coverage passed at both.
+The top's survivors are the expressions of 10, 98 and 103 above. Survivors 11, 27 and 105 are the expressions of 11, 27 and 103 above.
 Survivor 99 is new: ``bypass`` stuck at 0 in the write enable of the low
 staging file, so a beat that takes the bypass is also written into the
 macro. The read pointer passes that address with the beat, and the next write
