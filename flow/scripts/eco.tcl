@@ -72,7 +72,39 @@ foreach pin [get_pins -hierarchical */CLK] {
         dict set slow_leaves [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1
     }
 }
-if {!$misses && [llength $unbuffered] == 0 && ![dict size $slow_leaves] && $::env(DESIGN_NAME) ne "vyatka_cce"} {
+# Slice leaves with a register far from the buffer. The full route below can
+# run that one wire another way: in run S12 a flop 45 um from its leaf buffer
+# read 41.8 ps at the slow corner before this stage's route and 67.8 ps after
+# it. Such sinks get a twin of the buffer among them. The strip's tree already
+# splits every leaf wider than 30 um.
+set far_leaves {}
+if {$::env(DESIGN_NAME) ne "vyatka_cce"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] bx by
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^(SDFH|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $bx) + abs($y - $by) > 40 * [$block getDbUnitsPerMicron]} {
+                lappend far [list $x $y $iterm]
+            }
+        }
+        if {[llength $far]} {
+            dict set far_leaves [[$driver getInst] getName] $far
+        }
+    }
+}
+
+if {!$misses && [llength $unbuffered] == 0 && ![dict size $slow_leaves] && ![dict size $far_leaves] && $::env(DESIGN_NAME) ne "vyatka_cce"} {
     utl::info FLW 82 "eco.tcl: nothing to repair, the routed database is kept"
     file copy -force $::env(ECO_ODB) $::env(RESULTS_DIR)/5_route.odb
     exit
@@ -134,6 +166,28 @@ foreach name [dict keys $slow_leaves] {
     dict unset placed $name
     incr split_leaves
     utl::info FLW 93 "eco.tcl: clock leaf of $name split, [expr {[llength $sorted] - $half}] of [llength $sorted] sinks to eco_clock_split_[expr {$split_leaves - 1}]"
+}
+
+# Far sinks, moved to a twin of their leaf buffer at their middle
+foreach name [dict keys $far_leaves] {
+    set inst [$block findInst $name]
+    set far [dict get $far_leaves $name]
+    set twin [odb::dbInst_create $block [$inst getMaster] eco_clock_split_$split_leaves]
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set net [odb::dbNet_create $block eco_clock_split_net_$split_leaves]
+    $net setSigType CLOCK
+    [$twin findITerm Y] connect $net
+    foreach sink $far {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set x [expr {round([tcl::mathop::+ 0 {*}[lmap sink $far {lindex $sink 0}]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ 0 {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    incr split_leaves
+    utl::info FLW 95 "eco.tcl: [llength $far] sinks of $name over 40 um away moved to eco_clock_split_[expr {$split_leaves - 1}]"
 }
 
 # The strip's own steps, which count as edits

@@ -39,8 +39,17 @@ with the macro path's cycles. The testbench passes unchanged on that RTL
 (input 128.02 GB/s, latency 16 cycles) and every beat of the workload takes
 the bypass. The flow's clock hooks feed each SRAM gate from the register
 tree and drive the pins through a buffer beside the macro. A `[[goal]]` on
-`power_mw` stands in each level's configuration. The figures in the rest of
-this section are release 1.0's until the 1.1 runs are recorded.
+`power_mw` stands in each level's configuration.
+
+The first slice of 1.1, run S12 (`runs/slice-s12.rst`), draws 34.72 mW in
+the workload against the goal of 37.0 mW, with setup +35.2 ps and hold
++7.0 ps at the fast corner. Its sign-off failed on one clock pin, 63.9 ps of
+slew against 60 ps, after the ECO's full route ran one far wire another way.
+The ECO now moves such far registers to a buffer of their own (run S12b).
+The strip of 1.1 has not been built in full yet, so its power, about
+8 x 34.72 + 11.8 = 289.6 mW against 309.0 mW, is an estimate. Release 1.1
+is not signed off. The figures in the rest of this section and in the
+table below are release 1.0's, with the power row added.
 
 **Release 1.0** is commit `5cad0e3`. `make signoff` on a fresh
 clone of it built both levels (slice run S11, strip run T14), reusing the
@@ -104,6 +113,7 @@ figures.
 | memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, a stuck bit read back with its macro through the TAP and the register block | T13 with S10 |
 | static IR drop | 2.0% top plus 0.4% slice | slice 0.262% on VDD, 0.283% on VSS; strip 1.71% on VDD, 1.61% on VSS (386.6 mW) | S10, T13 |
 | static IR drop in scan shift | 2.4% for both levels | 0.509% on VDD, 0.499% on VSS (slice 0.107%, top 0.403%), extracted parasitics (`scripts/ir_shift.sh`) | T13 with S10 |
+| workload power | 1.1 goal: slice 37.0 mW, strip 309.0 mW | 1.0: slice 46.84 mW, strip 386.6 mW; 1.1: slice 34.72 mW, strip about 289.6 mW (estimate) | S10, T13; S12 |
 | mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%) on the RTL of b995def; `mutants` and `coverage` pass in the sign-off of S10 and T13 | RTL runs, S10, T13 |
 
 ## RTL freeze
