@@ -38,7 +38,8 @@ SLICE_PLACE_INPUTS = $(SLICE)/keys/floorplan.key $(SCRIPTS)/scan_stitch.tcl
 SLICE_CTS_INPUTS = $(SLICE)/keys/place.key $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
 SLICE_ROUTE_INPUTS = $(SLICE)/keys/cts.key
 SLICE_ECO_INPUTS = $(SLICE)/keys/route.key $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl
-SLICE_FINAL_INPUTS = $(SLICE)/keys/eco.key scripts/gds_stamp.py
+SLICE_TRIM_INPUTS = $(SLICE)/keys/eco.key $(SCRIPTS)/slice_trim.tcl $(SCRIPTS)/vt_swap_procs.tcl $(SCRIPTS)/eco_extract.tcl
+SLICE_FINAL_INPUTS = $(SLICE)/keys/trim.key scripts/gds_stamp.py
 SLICE_ABSTRACT_INPUTS = $(SLICE)/keys/final.key $(SCRIPTS)/write_abstract.tcl
 
 # Top
@@ -63,7 +64,8 @@ TOP_ROUTE_INPUTS = $(TOP)/keys/cts.key $(SCRIPTS)/top_grt_post.tcl $(SCRIPTS)/to
     $(SCRIPTS)/top_clock_eco.tcl $(SCRIPTS)/top_clock_procs.tcl
 TOP_ECO_INPUTS = $(TOP)/keys/route.key $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/top_eco.tcl \
     $(SCRIPTS)/top_clock_eco.tcl $(SCRIPTS)/top_clock_procs.tcl $(SCRIPTS)/top_clock_balance.tcl $(SCRIPTS)/top_repair_procs.tcl
-TOP_TRIM_INPUTS = $(TOP)/keys/eco.key $(SCRIPTS)/top_trim.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/top_clock_procs.tcl
+TOP_TRIM_INPUTS = $(TOP)/keys/eco.key $(SCRIPTS)/top_trim.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/top_clock_procs.tcl \
+    $(SCRIPTS)/vt_swap_procs.tcl
 TOP_FINAL_INPUTS = $(TOP)/keys/trim.key $(SCRIPTS)/top_final_rc.tcl scripts/gds_stamp.py $(SLICE)/final.gds
 
 .PHONY: all synth floorplan place cts route final signoff clean FORCE
@@ -98,7 +100,9 @@ $(SLICE)/keys/route.key: $(SLICE)/keys/cts.key FORCE
 	$(call update-key,$(SLICE_ROUTE_INPUTS))
 $(SLICE)/keys/eco.key: $(SLICE)/keys/route.key FORCE
 	$(call update-key,$(SLICE_ECO_INPUTS))
-$(SLICE)/keys/final.key: $(SLICE)/keys/eco.key FORCE
+$(SLICE)/keys/trim.key: $(SLICE)/keys/eco.key FORCE
+	$(call update-key,$(SLICE_TRIM_INPUTS))
+$(SLICE)/keys/final.key: $(SLICE)/keys/trim.key FORCE
 	$(call update-key,$(SLICE_FINAL_INPUTS))
 $(SLICE)/keys/abstract.key: $(SLICE)/keys/final.key FORCE
 	$(call update-key,$(SLICE_ABSTRACT_INPUTS))
@@ -121,13 +125,14 @@ $(TOP)/keys/final.key: $(TOP)/keys/trim.key $(SLICE)/final.gds FORCE
 	$(call update-key,$(TOP_FINAL_INPUTS))
 
 # Slice stages
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice abstract-slice timing-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice trim-slice final-slice abstract-slice timing-slice
 synth-slice: $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/floorplan.odb
 place-slice: $(SLICE)/placed.odb
 cts-slice: $(SLICE)/cts.odb
 route-slice: $(SLICE)/routed.odb
 eco-slice: $(SLICE)/eco.odb
+trim-slice: $(SLICE)/trim.odb
 final-slice: $(SLICE)/final.gds
 abstract-slice: $(SLICE)/views/cce_slice.lef
 timing-slice: $(SLICE)/timing_place.txt
@@ -169,14 +174,29 @@ define eco-stage
 	cp $(2)/5_route.odb $(1)/eco.odb
 endef
 
+# Threshold-voltage swaps on the ECO's database, extracted first
+# Arguments: the level's folder, its results, its ORFS call, its script
+define trim-stage
+	ECO_ODB=$(1)/eco.odb ECO_SPEF=$(2)/5_5_trim_before.spef \
+	    $(3) RUN_SCRIPT=$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_trim_extract run
+	ECO_ODB=$(1)/eco.odb ECO_SPEF=$(2)/5_5_trim_before.spef \
+	    $(3) RUN_SCRIPT=$(SCRIPTS)/$(4) RUN_LOG_NAME_STEM=5_5_trim run
+	cp $(2)/5_route.odb $(1)/trim.odb
+endef
+
 $(SLICE)/eco.odb: $(SLICE)/keys/eco.key | $(SLICE)/routed.odb
 	$(call eco-stage,$(SLICE),$(SLICE_RESULTS),$(SLICE_ORFS))
+
+# Hold and slew by threshold-voltage swaps on the ECO's routed database,
+# whose routing it keeps
+$(SLICE)/trim.odb: $(SLICE)/keys/trim.key | $(SLICE)/eco.odb
+	$(call trim-stage,$(SLICE),$(SLICE_RESULTS),$(SLICE_ORFS),slice_trim.tcl)
 
 # KLayout stamps the time of writing into the GDS, and the strip's levels
 # check wants the slice's GDS exactly as its sign-off judged it, so every
 # date is set to zero and a GDS written again from the same database keeps
 # its bytes
-$(SLICE)/final.gds: $(SLICE)/keys/final.key | $(SLICE)/eco.odb
+$(SLICE)/final.gds: $(SLICE)/keys/final.key | $(SLICE)/trim.odb
 	$(SLICE_ORFS) do-finish do-gds
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE)/final.odb
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE)/final.v
@@ -256,11 +276,7 @@ $(TOP)/eco.odb: $(TOP)/keys/eco.key | $(TOP)/routed.odb
 # Clock trim and hold by threshold-voltage swaps on the ECO's routed
 # database, whose routing it keeps
 $(TOP)/trim.odb: $(TOP)/keys/trim.key | $(TOP)/eco.odb
-	ECO_ODB=$(TOP)/eco.odb ECO_SPEF=$(TOP_RESULTS)/5_5_trim_before.spef \
-	    $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_trim_extract run
-	ECO_ODB=$(TOP)/eco.odb ECO_SPEF=$(TOP_RESULTS)/5_5_trim_before.spef \
-	    $(TOP_ORFS) RUN_SCRIPT=$(SCRIPTS)/top_trim.tcl RUN_LOG_NAME_STEM=5_5_trim run
-	cp $(TOP_RESULTS)/5_route.odb $@
+	$(call trim-stage,$(TOP),$(TOP_RESULTS),$(TOP_ORFS),top_trim.tcl)
 
 $(TOP)/final.gds: $(TOP)/keys/final.key | $(TOP)/trim.odb $(SLICE)/final.gds
 	$(TOP_ORFS) do-finish do-gds

@@ -205,7 +205,7 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        gate off the tree and connect that gate's net again.
      - sign-off ``gatesim``, ``equiv``, ``rtl``, the BIST run on the final
        netlist
-     - sign-off checks pass in S12; netlist BIST run open
+     - sign-off checks pass in S12c; netlist BIST run open
    * - P3
      - With no sinks on the gated net while the tree is built, the old hook
        drove the macro pins straight from a bare gate: about 90 ps of slew at
@@ -219,8 +219,8 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        already models.
      - sign-off ``clocks``, ``slack`` at both corners, flat timing, the
        four-state reset run
-     - reset run and ``slack`` pass (S12, hold +7.0 ps); ``clocks`` fails in
-       S12 at one register pin, not at an SRAM; flat timing open
+     - reset run passes; ``clocks`` and ``slack`` pass in S12c (hold
+       +3.2 ps); flat timing open
    * - P4
      - A staging bypass of one register gives a 15-cycle latency in place of
        the macro path's write on one edge and registered read on the next,

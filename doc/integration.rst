@@ -494,6 +494,38 @@ The IR limit of the specification is 3% per rail at 1.25 times the workload's
 power, which is 2.4% at that power, shared as 2.0% for the top's grid and 0.4%
 for each slice. Drop in the package and the bumps is outside that budget.
 
+Release 1.1 gates each SRAM's clock and passes beats past the staging
+buffer while it is empty. Slice run S12c of release 1.1, which is signed
+off, draws the figures below at the typical corner (the backlog figure is
+from S12, whose netlist differs from S12c's only in the ECO's repairs). The
+strip of 1.1 has not been signed off yet, so its figure comes from trial
+run T15. The figures above stay those of release 1.0 until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload, per slice
+     - release 1.0 (S10)
+     - release 1.1 (S12c)
+   * - random raw tiles at full rate (``test=workload``)
+     - 46.84 mW
+     - 34.75 mW
+   * - of which SRAM (with 13.0 mW of the specification's estimates), in S12
+     - 30.31 mW
+     - 16.22 mW
+   * - staging backlog draining at full rate
+     - 46.40 mW
+     - 43.49 mW
+   * - strip in the workload
+     - 386.6 mW (T13)
+     - 290.16 mW (trial run T15, not signed off)
+
+A backlog builds when the stream stalls at full rate and lasts until the
+render backend pauses, since the staging buffer drains one beat a cycle.
+In that state every slice in it draws about 43.5 mW, and a strip with all
+eight slices in it about 360 mW. Plan the supply for that case, not only
+for the workload.
+
 In scan shift at 100 MHz the strip takes 97.4 mW (11.7 mW per slice), about
 139 mA per rail, and the drop of both levels together is 0.509% on VDD and
 0.499% on VSS (``scripts/ir_shift.sh``, T13 with S10, typical corner).

@@ -884,7 +884,12 @@ leaf nearest to the macro, and drives the macro's pins through a clock buffer
 beside it, so that gate and buffer stand where the two buffers above those
 registers stand. A bare gate on the pins would give about 90 ps of slew at the
 typical corner against the limit of 60 ps, and a leaf shared with registers
-slowed them to 157 ps.
+slowed them to 157 ps. After routing, the slice's ECO splits any leaf whose
+clock pins read over 57 ps at the slow corner, and gives the registers that
+lie over 40 um from their leaf buffer a twin of that buffer among them,
+because a full route can run such a lone wire a longer way (run S12: 41.8 ps
+before the ECO's route, 67.8 ps after). The slice's trim stage then swaps
+threshold-voltage flavours for the last hold and slew misses of that route.
 
 A lockup latch stands beside the flop that it feeds and takes the clock of
 the flop before it, which can be some way off. A latch more than 25 um from

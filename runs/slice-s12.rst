@@ -1,5 +1,5 @@
-Slice run S12: SRAM clock gates and the staging bypass
-=====================================================
+Slice runs S12 to S12c: SRAM clock gates and the staging bypass
+===============================================================
 
 S12 is the first slice of release 1.1. Its RTL gives each SRAM one clock
 gate, open in any cycle with an access, and the staging buffer a bypass of
@@ -89,6 +89,50 @@ the slow corner. The ECO now also moves every register more than 40 um from
 its leaf buffer to a twin of that buffer at their middle. Run S12b is S12's
 routed database through that ECO.
 
+S12b and the trim stage
+-----------------------
+
+In S12b the ECO moved four sinks, the flop above among them, and routed the
+slice again in full on six threads (about 70 minutes)::
+
+    [INFO FLW-0095] eco.tcl: 1 sinks of clkbuf_leaf_9_u_delta\/compare_clk over 40 um away moved to eco_clock_split_1
+    [INFO FLW-0095] eco.tcl: 1 sinks of clkbuf_leaf_5_u_pred\/payload_clk over 40 um away moved to eco_clock_split_2
+    [INFO FLW-0095] eco.tcl: 1 sinks of clkbuf_4_0__f_clk_regs over 40 um away moved to eco_clock_split_3
+    [INFO FLW-0095] eco.tcl: 8 sinks of clkbuf_4_7__f_clk_regs over 40 um away moved to eco_clock_split_4
+    [INFO FLW-0080] eco.tcl: after, shift: setup 524.5 ps, hold -0.6 ps, 1 slew and 0 capacitance misses
+
+Its sign-off passed ``clocks`` and failed on two items that the new route
+had made::
+
+    FAIL  electrical   16 of 19 items passed, 222 s
+            fail slew/func/SS: 1 pins over; worst place4525/A 0.3417 ns (at most 0.32)
+    FAIL  slack        52 of 54 items passed, 223 s
+            fail hold/func/FF: -0.000556 ns (at least 0), u_history/tile_hold[204]$_DFF_P_/QN to u_history/u_ram_lo/u_macro/wd_in[204]; 1 of 19586 endpoints miss, by 0.000556 ns in all
+
+Every full route leaves a few such misses, because it runs the wires its
+own way after the repair. So the slice now has a trim stage after the ECO,
+as the strip has: on the ECO's extraction it swaps the flavour of the
+driver of each net over its slew limit to a faster one, and of cells on
+each path under 5 ps of hold to a slower one, and keeps the routing. The
+procedures are shared with the strip's trim (``vt_swap_procs.tcl``). On
+S12b it gave run S12c::
+
+    [INFO FLW-0109] slice_trim.tcl: before: setup 39.5 ps, hold -0.6 ps, 1 slew misses
+    [INFO FLW-0108] slice_trim.tcl: 1 pins over their slew limit, 1 drivers swapped, 0 misses left
+    [INFO FLW-0104] slice_trim.tcl: flow's mode: 1 cells swapped for hold, 1 endpoints still under 5.0 ps
+    [INFO FLW-0109] slice_trim.tcl: after: setup 39.5 ps, hold 3.2 ps, 0 slew misses
+
+``signoff run signoff/cce_slice.toml --record -j 9`` on S12c gave SIGNOFF
+PASS with 28 checks, the power goal among them, and renewed the slice's
+rows of ``runs/signoff.csv``::
+
+    figures: ... power_mw=34.751 period_ns=1 setup_slack_ns=0.040432 hold_slack_ns=0.003213 ...
+    SIGNOFF PASS cce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold is +3.2 ps at the fast corner, under the 5 ps that the ECO keeps for
+flat timing, at the one SRAM input whose RVT cells had no slower flavour
+left. Flat timing was not run on S12c.
+
 Power
 -----
 
@@ -131,6 +175,43 @@ registers, their read mux and the gates), and the clock tree by 0.68 mW,
 close to the estimate of 0.74 mW. The estimate for the slice was 33.98 mW,
 0.74 mW under the measured figure, mostly in combinational power of
 ``u_staging`` and the repair buffers.
+
+The backlog case
+----------------
+
+The workload never fills the staging buffer. We ran the power check on S12
+with the testbench's back-pressure run as the workload, once over the whole
+run and once over the 214 cycles after the held output stream is released
+(3,736 to 3,950 ns), as for release 1.0. Each used a configuration in the
+build folder that includes the committed one and sets ``[power]``
+``workload = "test=backpressure,seed=2"`` (and ``from_ns``, ``to_ns``), with
+its own ``--out``. Both passed the power check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - release 1.0 (mW)
+     - S12 (mW)
+     - staging files, read / write duty
+     - history, enable duty
+   * - whole back-pressure run
+     - 36.51
+     - 23.95
+     - 0.154 / 0.154
+     - 0.154
+   * - draining backlog
+     - 46.40
+     - 43.49
+     - 0.974 / 0.439
+     - 0.470
+
+While a backlog drains, the staging files work in every cycle and the
+bypass is idle, so the slice draws 43.5 mW, 6.5 mW over the workload's goal.
+The buffer drains at most one beat a cycle, so at full rate the backlog
+stays until the input pauses. A strip whose slices all hold a backlog
+would draw about 8 x 43.5 + 11.8 = 360 mW. The goals are set on the
+workload, and this case is given for the chip's power plan.
 
 What was not run
 ----------------

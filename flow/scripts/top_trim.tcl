@@ -21,6 +21,8 @@ foreach corner $::env(CORNERS) {
 read_sdc $::env(CCE_SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] top_clock_procs.tcl]
+source [file join [file dirname [info script]] vt_swap_procs.tcl]
+set ::trim_name top_trim.tcl
 
 # Top registers that exchange data with each slice
 proc boundary_registers {} {
@@ -74,27 +76,6 @@ proc report_trim {label} {
         $label $worst [worst_slack -max] [worst_slack -min]]
 }
 report_trim before
-
-# Another flavour of a cell, or NULL
-proc flavour {master vt} {
-    set name [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] _ASAP7_75t_$vt]
-    return [[ord::get_db] findMaster $name]
-}
-
-proc slower {master} {
-    switch -glob [$master getName] {
-        *_ASAP7_75t_SL { return [flavour $master L] }
-        *_ASAP7_75t_L { return [flavour $master R] }
-    }
-    return NULL
-}
-proc faster {master} {
-    switch -glob [$master getName] {
-        *_ASAP7_75t_R { return [flavour $master L] }
-        *_ASAP7_75t_L { return [flavour $master SL] }
-    }
-    return NULL
-}
 
 # Each buffer of a delay chain, nearest its input first, takes the slower
 # RVT or the faster SLVT flavour until the measured arrival is as near its
@@ -229,59 +210,9 @@ utl::info FLW 106 "top_trim.tcl: $::leaf_swaps leaf buffers swapped"
 utl::info FLW 103 "top_trim.tcl: $::swaps clock buffers swapped"
 report_trim "after the clock trim"
 
-# Hold, by slower flavours on the data path, nearest the endpoint first.
-# A slower cell only adds delay, so it can cost setup but no other hold
-# path; each swap keeps 20 ps of setup at its output. The flow's mode
-# repairs inputs that end in a slice with 12 ps more (constraints), for
+# Hold, by slower flavours on the data path (vt_swap_procs.tcl). The flow's
+# mode repairs inputs that end in a slice with 12 ps more (constraints), for
 # flat timing.
-proc hold_swaps {label margin} {
-    set swapped 0
-    set left 0
-    # The paths are read in full first, since a swap frees them
-    set misses {}
-    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-        set cells {}
-        foreach point [lrange [get_property $path points] 1 end-1] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {[[$inst getMaster] isSequential]} {
-                continue
-            }
-            lappend cells [list [$inst getName] [get_full_name $pin]]
-        }
-        lappend misses [list [get_full_name [get_property $path endpoint]] $cells]
-    }
-    foreach miss $misses {
-        lassign $miss endpoint_name cells
-        set endpoint [get_pins $endpoint_name]
-        foreach entry [lreverse $cells] {
-            lassign $entry name output_name
-            set inst [[ord::get_db_block] findInst $name]
-            set output [get_pins $output_name]
-            while {[get_property $endpoint slack_min] < $margin} {
-                set master [$inst getMaster]
-                set next [slower $master]
-                if {$next eq "NULL"} {
-                    break
-                }
-                set before [get_property $endpoint slack_min]
-                $inst swapMaster $next
-                if {[get_property $output slack_max] < 20.0 || [get_property $endpoint slack_min] <= $before} {
-                    $inst swapMaster $master
-                    break
-                }
-                incr swapped
-            }
-        }
-        if {[get_property $endpoint slack_min] < $margin} {
-            incr left
-        }
-    }
-    utl::info FLW 104 "top_trim.tcl: $label: $swapped cells swapped for hold, $left endpoints still under $margin ps"
-}
 hold_swaps "flow's mode" 2.0
 
 # Scan shift, whose TAP paths the flow's mode holds constant

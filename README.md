@@ -41,15 +41,18 @@ the bypass. The flow's clock hooks feed each SRAM gate from the register
 tree and drive the pins through a buffer beside the macro. A `[[goal]]` on
 `power_mw` stands in each level's configuration.
 
-The first slice of 1.1, run S12 (`runs/slice-s12.rst`), draws 34.72 mW in
-the workload against the goal of 37.0 mW, with setup +35.2 ps and hold
-+7.0 ps at the fast corner. Its sign-off failed on one clock pin, 63.9 ps of
-slew against 60 ps, after the ECO's full route ran one far wire another way.
-The ECO now moves such far registers to a buffer of their own (run S12b).
-The strip of 1.1 has not been built in full yet, so its power, about
-8 x 34.72 + 11.8 = 289.6 mW against 309.0 mW, is an estimate. Release 1.1
-is not signed off. The figures in the rest of this section and in the
-table below are release 1.0's, with the power row added.
+The slice of 1.1 gives **SIGNOFF PASS** (28 checks, not a release run) in
+run S12c (`runs/slice-s12.rst`): 34.75 mW in the workload against the goal
+of 37.0 mW, setup +40.4 ps, hold +3.2 ps at the fast corner. It took two
+changes to the slice's flow after routing: the ECO moves registers that lie
+over 40 um from their leaf buffer to a buffer of their own, and a new trim
+stage fixes the last hold and slew misses by threshold-voltage swaps. A
+trial strip on the first of these slices, T15 (`runs/top-t15.rst`), draws
+290.16 mW against the goal of 309.0 mW but misses hold by 12.2 ps in a BIST
+bus stage that spans two taps. The strip of 1.1 has not been built on
+S12c, release 1.1 has not been built from an empty folder, and it is not
+signed off. The figures in the rest of this section and in the table below
+are release 1.0's, with the power row added.
 
 **Release 1.0** is commit `5cad0e3`. `make signoff` on a fresh
 clone of it built both levels (slice run S11, strip run T14), reusing the
@@ -113,7 +116,7 @@ figures.
 | memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, a stuck bit read back with its macro through the TAP and the register block | T13 with S10 |
 | static IR drop | 2.0% top plus 0.4% slice | slice 0.262% on VDD, 0.283% on VSS; strip 1.71% on VDD, 1.61% on VSS (386.6 mW) | S10, T13 |
 | static IR drop in scan shift | 2.4% for both levels | 0.509% on VDD, 0.499% on VSS (slice 0.107%, top 0.403%), extracted parasitics (`scripts/ir_shift.sh`) | T13 with S10 |
-| workload power | 1.1 goal: slice 37.0 mW, strip 309.0 mW | 1.0: slice 46.84 mW, strip 386.6 mW; 1.1: slice 34.72 mW, strip about 289.6 mW (estimate) | S10, T13; S12 |
+| workload power | 1.1 goal: slice 37.0 mW, strip 309.0 mW | 1.0: slice 46.84 mW, strip 386.6 mW; 1.1: slice 34.75 mW (signed off), strip 290.16 mW (trial, hold open) | S10, T13; S12c, T15 |
 | mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%) on the RTL of b995def; `mutants` and `coverage` pass in the sign-off of S10 and T13 | RTL runs, S10, T13 |
 
 ## RTL freeze
@@ -141,6 +144,34 @@ A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
 ## Open items
+
+Release 1.1:
+
+- The strip has not been built on the signed-off slice S12c. Trial run T15
+  (on S12) misses hold by 12.2 ps at the fast corner on five endpoints of a
+  BIST bus stage whose two registers hang on taps 1 and 2: the trim
+  balances the taps at the slow corner, and at the fast one the capturing
+  register's clock then comes 69 ps after the launching one's, derates
+  included. The strip's ECO or trim needs a fix before the build from an
+  empty folder.
+- Release 1.1 has not been built by one `make signoff` from an empty build
+  folder, and `--release` has not been run on it.
+- With a staging backlog draining at full rate, a slice draws 43.5 mW
+  (S12), over the workload's goal of 37.0 mW. The goals are set on the
+  workload, and the case is given in `doc/integration.rst` for the chip's
+  power plan.
+- Slice mutant survivor 99 is new: the bypass held off in a staging
+  file's write enable, which writes a beat that went past the macros into
+  a slot that is never read. The testbench cannot see it and signoff's
+  rules do not set it aside (`runs/mutants.rst`).
+- Further levers were measured and not built (`runs/power-registers.rst`):
+  smaller clock-tree buffers (about 2 mW a slice), gating the encoders'
+  payload registers on tiles whose encoding cannot win (up to 1.5 mW a
+  slice), and the top's BIST bus stages. The slice has no free-running
+  register group of 16 bits or more.
+- Hand-off views of 1.1 have not been written.
+
+Release 1.0:
 
 `signoff/pending` holds no row: nothing that `signoff` or the project's own
 checks judge is open on the release databases. What stays open:
@@ -200,6 +231,10 @@ from an empty folder take well over the 5.5 hours that it takes at 8 to 12.
 Stages held with `make -o` are passed to the own checks by `make
 own-checks HOLD="-o ..."`.
 
+The slice's flow after detailed routing is the ECO stage (`eco.tcl`: slew,
+hold and setup repair, a split of slow or far clock leaves, and a full
+route again) and then the trim stage (`slice_trim.tcl`: slew and hold by
+threshold-voltage swaps on the extraction of that route, which it keeps).
 The strip's flow after detailed routing is the ECO stage (`eco.tcl` with
 `top_eco.tcl`: clock balance, hold and slew repair, and a full route again)
 and then the trim stage (`top_trim.tcl`: clock trim and hold by
