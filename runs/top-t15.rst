@@ -40,8 +40,32 @@ gave SIGNOFF FAIL on hold alone::
 The strip draws 290.16 mW against the goal of 309.0 mW, with every slice at
 S12b's 34.75 mW and 12.2 mW in the top's own logic (T13: 11.8 mW). IR passed.
 
-The five hold misses are in slice 3's BIST bus stage, where two stages of
-one bus hang on the taps of two columns. The launching flop is clocked
+The five hold misses at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - end
+     - slack (ps)
+   * - ``g_slice[3].u_bist_stage/stage[15]``
+     - ``g_slice[3].u_bist_stage/stage[28]``
+     - -12.2
+   * - ``g_slice[3].u_bist_stage/stage[21]``
+     - ``g_slice[3].u_bist_stage/stage[34]``
+     - -7.7
+   * - ``g_slice[4].u_slice``
+     - ``g_slice[4].u_result_stage/stage[0]``
+     - -3.6
+   * - ``g_slice[4].u_slice``
+     - ``g_slice[4].u_result_stage/stage[4]``
+     - -1.8
+   * - ``g_slice[3].u_bist_stage/stage[19]``
+     - ``g_slice[3].u_bist_stage/stage[32]``
+     - -1.6
+
+The worst are in slice 3's BIST bus stage, where two stages of one bus
+hang on the taps of two columns. The launching flop is clocked
 from tap 1 (669.0 ps at the fast corner) and the capturing one from tap 2
 (780.5 ps, 738.3 ps after the common path's credit). Tap 2's delay chain
 is mostly SLVT after the trim and tap 1's RVT and LVT, and the trim
@@ -49,7 +73,11 @@ balances them at the slow corner only, which is release 1.0's open item on
 flavours that do not scale alike. The path holds a single INVx3 in its RVT
 flavour, so the trim had no slower flavour to give it. The fix belongs in
 the strip's ECO and trim: a hold buffer on such paths, or a trim that keeps
-the fast corner's tap skew in view.
+the fast corner's tap skew in view. Note also that the ECO's own route left
+-27.0 ps of hold in shift before the trim began, against -6.3 ps in T12, and
+that the slices' ``clk`` pins stand about 80 ps later than in T13 (831.5 to
+837.0 ps against 750.3 to 759.3 ps), so every tap's delay chain is longer
+and its derates larger. Neither was looked into further.
 
 What was not run
 ----------------
