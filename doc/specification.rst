@@ -876,6 +876,23 @@ flavours do not scale alike across corners, so the slices' pins spread
 more at the fast corner (run T13: 8.8 ps apart at the slow corner, 31.4 ps
 at the fast one).
 
+A register fed from another tap's tree, or from a slice, is the one that
+this costs. Its launching and capturing clocks share nothing below the
+west tree, so 5% OCV acts on some 350 ps of each, and an SLVT swap changes
+a BUFx12f by about 2.8 ps at the slow corner but only 0.6 ps at the fast
+one. In run T15 two stages of slice 3's BIST bus, one on each side of the
+tap 1 to tap 2 boundary, went from the ECO's hold margin of 12 ps to
+-12.2 ps at sign-off. So the ECO gives such registers 15 ps more hold
+uncertainty on their clock pins for its hold repair, which the full route
+and the trim then consume. What the trim still finds under 2 ps after its
+data-path swaps it answers with a slower flavour of the launching register
+(about 9 ps more clock-to-output at the fast corner for an SDFHx1) and then
+of the capturing one, while each keeps 20 ps of setup. Hold buffers put in
+by the trim itself would need the strip routed again in place. A trial of
+that on T15's database, with nine such buffers, had the router 20% into
+its first pass with 404 violations after ten minutes on four threads, and
+was stopped.
+
 Inside the slice the tool builds one tree for the registers and clock gates.
 It would put the SRAMs on a tree of their own, clocked well before the
 registers, so each macro's clock gate and pins are held off the tree while it

@@ -210,15 +210,76 @@ utl::info FLW 106 "top_trim.tcl: $::leaf_swaps leaf buffers swapped"
 utl::info FLW 103 "top_trim.tcl: $::swaps clock buffers swapped"
 report_trim "after the clock trim"
 
-# Hold, by slower flavours on the data path (vt_swap_procs.tcl). The flow's
-# mode repairs inputs that end in a slice with 12 ps more (constraints), for
-# flat timing.
+# Hold misses that the data path's flavours leave, by a slower flavour of
+# the launching register and then of the capturing one. A slower launch
+# only delays its paths, so it is kept while its outputs keep 20 ps of
+# setup and its own inputs their hold. In run T15 a BIST bus stage had a
+# single RVT inverter between two flops on taps 1 and 2, and the RVT
+# flavour of the launching flop gave 9 ps and that of the capturing one
+# 3 ps more.
+proc register_hold_swaps {label margin} {
+    set swapped 0
+    set left 0
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        set start_name [expr {[get_property $start is_port] ? "" : [get_full_name $start]}]
+        lappend misses [list [get_full_name [get_property $path endpoint]] $start_name]
+    }
+    foreach miss $misses {
+        lassign $miss endpoint_name start_name
+        set endpoint [get_pins $endpoint_name]
+        foreach pin_name [list $start_name $endpoint_name] {
+            if {$pin_name eq "" || [get_property $endpoint slack_min] >= $margin} {
+                continue
+            }
+            set cell [get_cells -of_objects [get_pins $pin_name]]
+            set inst [sta::sta_to_db_inst $cell]
+            set master [$inst getMaster]
+            set next [slower $master]
+            if {[$master getType] ne "CORE" || ![$master isSequential] || $next eq "NULL"} {
+                continue
+            }
+            set inputs [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != CLK"]
+            set outputs [get_pins -of_objects $cell -filter "direction == output"]
+            set floors [lmap pin $inputs {expr {min([get_property $pin slack_min], $margin)}}]
+            set before [get_property $endpoint slack_min]
+            $inst swapMaster $next
+            set keep [expr {[get_property $endpoint slack_min] > $before}]
+            foreach pin $outputs {
+                if {[get_property $pin slack_max] < 20.0} {
+                    set keep 0
+                }
+            }
+            foreach pin $inputs floor $floors {
+                if {[get_property $pin slack_min] < $floor || [get_property $pin slack_max] < 20.0} {
+                    set keep 0
+                }
+            }
+            if {$keep} {
+                incr swapped
+            } else {
+                $inst swapMaster $master
+            }
+        }
+        if {[get_property $endpoint slack_min] < $margin} {
+            incr left
+        }
+    }
+    utl::info FLW 110 "top_trim.tcl: $label: $swapped registers swapped for hold, $left endpoints still under $margin ps"
+}
+
+# Hold, by slower flavours on the data path (vt_swap_procs.tcl), then of
+# the registers. The flow's mode repairs inputs that end in a slice with
+# 12 ps more (constraints), for flat timing.
 hold_swaps "flow's mode" 2.0
+register_hold_swaps "flow's mode" 2.0
 
 # Scan shift, whose TAP paths the flow's mode holds constant
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(CCE_SDC_FILE)
 hold_swaps shift 2.0
+register_hold_swaps shift 2.0
 unset ::env(SIGNOFF_MODE)
 read_sdc $::env(CCE_SDC_FILE)
 report_trim "after the hold swaps"
