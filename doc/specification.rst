@@ -893,6 +893,18 @@ that on T15's database, with nine such buffers, had the router 20% into
 its first pass with 404 violations after ten minutes on four threads, and
 was stopped.
 
+Outputs that start in a slice (``cs_valid``, ``cs_last``, ``cs_data`` and
+``rb_ready``) need more hold
+than the strip's sign-off shows, for the same reason as the inputs that end
+in one: flat timing derates the slice's own clock tree on the launch side,
+which the slice's timing view does not carry (run T16b: ``cs_data[451]`` at
+-1.1 ps flat against +11.1 ps with the slice's timing view). The trim gives each such
+port 12 ps more than its hold margin by slower flavours of the strip's
+cells between the slice and the port. It counts the hold budget there from
+the fast corner's mean arrival at the strip's own registers, as sign-off
+does, because with both corners loaded the constraints count it from a
+reference register, which read the same port 81 ps easier.
+
 Inside the slice the tool builds one tree for the registers and clock gates.
 It would put the SRAMs on a tree of their own, clocked well before the
 registers, so each macro's clock gate and pins are held off the tree while it

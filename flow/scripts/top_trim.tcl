@@ -275,6 +275,93 @@ proc register_hold_swaps {label margin} {
 hold_swaps "flow's mode" 2.0
 register_hold_swaps "flow's mode" 2.0
 
+# Outputs that start in a slice. Flat timing derates the slice's own clock
+# tree on the launch side of their hold checks, which the slice's timing
+# view leaves out, and reads them about 12 ps worse than the strip's
+# sign-off (run T16b: cs_data[451] from slice 3 at -1.1 ps flat). The
+# strip's cells between a slice and such a port take slower flavours until
+# the port has 12 ps more than the margin, nearest the port first, while
+# the port keeps 20 ps of setup. With both corners loaded the constraints
+# count these budgets from a reference register, which read cs_data[451]
+# 81 ps easier than sign-off, so here the hold budget counts from the fast
+# corner's mean arrival at the strip's own registers, as sign-off's does.
+proc port_path {name path_delay} {
+    return [find_timing_paths -path_delay $path_delay -to [get_ports $name] -endpoint_path_count 1]
+}
+proc port_arrival {name} {
+    return [get_property [lindex [get_property [port_path $name max] points] end] arrival]
+}
+proc slice_output_hold_swaps {margin} {
+    set target [expr {$margin + 12.0}]
+    set ports [get_ports {cs_valid[*] cs_last[*] cs_data[*] rb_ready[*]}]
+
+    # Setup as the constraints give it, since the extra hold budget below
+    # also takes over the ports' setup checks. A swap later costs a port
+    # what it adds to the port's latest arrival.
+    set setup {}
+    foreach path [find_timing_paths -path_delay max -to $ports -group_path_count 100000 -endpoint_path_count 1] {
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        dict set setup [get_full_name [get_property $path endpoint]] [list [get_property $path slack] $arrival]
+    }
+
+    lassign [::clock_arrival::measure clk] name pins means
+    set fast [lindex [lsort -real -stride 2 -index 1 $means] 0]
+    set own {}
+    dict for {pin corners} $pins {
+        if {![string match {g_slice\[*\].u_slice/*} [get_full_name $pin]]} {
+            lappend own [sta::time_sta_ui [dict get $corners $fast]]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    set_output_delay -clock clk -min [expr {-$mean}] -add_delay $ports
+    utl::info FLW 112 [format "top_trim.tcl: slice outputs' hold counted from %.1f ps, the mean of %d registers at corner %s" $mean [llength $own] $fast]
+
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -to $ports -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+        set cells {}
+        foreach point [lrange [get_property $path points] 1 end-1] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] getType] eq "CORE" && ![[$inst getMaster] isSequential]} {
+                lappend cells [$inst getName]
+            }
+        }
+        lappend misses [list [get_full_name [get_property $path endpoint]] $cells]
+    }
+    set swapped 0
+    set left 0
+    foreach miss $misses {
+        lassign $miss port cells
+        lassign [dict get $setup $port] setup_slack setup_arrival
+        foreach name [lreverse $cells] {
+            set inst [[ord::get_db_block] findInst $name]
+            while {[get_property [port_path $port min] slack] < $target} {
+                set master [$inst getMaster]
+                set next [slower $master]
+                if {$next eq "NULL"} {
+                    break
+                }
+                set before [get_property [port_path $port min] slack]
+                $inst swapMaster $next
+                set setup_now [expr {$setup_slack - ([port_arrival $port] - $setup_arrival)}]
+                if {$setup_now < 20.0 || [get_property [port_path $port min] slack] <= $before} {
+                    $inst swapMaster $master
+                    break
+                }
+                incr swapped
+            }
+        }
+        if {[get_property [port_path $port min] slack] < $target} {
+            incr left
+        }
+    }
+    utl::info FLW 111 "top_trim.tcl: [llength $misses] slice outputs under [format %.1f $target] ps of hold, $swapped cells swapped, $left still under"
+}
+slice_output_hold_swaps 2.0
+
 # Scan shift, whose TAP paths the flow's mode holds constant
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(CCE_SDC_FILE)
