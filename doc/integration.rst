@@ -498,8 +498,9 @@ Release 1.1 gates each SRAM's clock and passes beats past the staging
 buffer while it is empty. Slice run S12c of release 1.1, which is signed
 off, draws the figures below at the typical corner (the backlog figure is
 from S12, whose netlist differs from S12c's only in the ECO's repairs). The
-strip of 1.1 has not been signed off yet, so its figure comes from trial
-run T15. The figures above stay those of release 1.0 until then.
+strip of 1.1 on S12c signs off in run T16c. Neither level has yet been
+built from an empty folder as a release, so the figures above stay those
+of release 1.0 until then.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +519,7 @@ run T15. The figures above stay those of release 1.0 until then.
      - 43.49 mW
    * - strip in the workload
      - 386.6 mW (T13)
-     - 290.16 mW (trial run T15, not signed off)
+     - 290.39 mW (T16c)
 
 A backlog builds when the stream stalls at full rate and lasts until the
 render backend pauses, since the staging buffer drains one beat a cycle.

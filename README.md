@@ -10,7 +10,7 @@ every tile's size code onto one port. An AHB-Lite register block, an IEEE
 shared logic. The target is ASAP7 at 1.0 GHz at the slow corner, with full
 scan. The slice is hardened once and placed eight times in one row.
 
-![Strip of run T13 by unit: eight slices east of the shared logic, the coalescer (orange) and TAP at the west end, bus stages in the south band. T13 keeps T12's placement and routing.](runs/vyatka_cce_units.png)
+![Strip of run T16c, release 1.1, by unit: eight slices east of the shared logic, the coalescer (orange) and TAP at the west end, bus stages in the south band.](runs/vyatka_cce_units_t16c.png)
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, the review of its plan in `doc/design_review.rst`, its
@@ -22,7 +22,7 @@ use in a chip in `doc/integration.rst` and its production test in
 | release | commit | state |
 |---|---|---|
 | 1.0 | `5cad0e3` | SIGNOFF PASS at both levels with `--release` (runs S11, T14) |
-| 1.1 | not yet | power recovery in progress: strip at most 309.0 mW, slice at most 37.0 mW, every 1.0 target kept |
+| 1.1 | not yet | SIGNOFF PASS at both levels on databases built stage by stage (runs S12c, T16c), not release runs; no build from an empty folder yet |
 
 Release 1.0 stays buildable from its commit: `git checkout 5cad0e3` in a
 clone with an empty `build/`, then `make NUM_CORES=12 -k -j3 signoff
@@ -46,13 +46,26 @@ run S12c (`runs/slice-s12.rst`): 34.75 mW in the workload against the goal
 of 37.0 mW, setup +40.4 ps, hold +3.2 ps at the fast corner. It took two
 changes to the slice's flow after routing: the ECO moves registers that lie
 over 40 um from their leaf buffer to a buffer of their own, and a new trim
-stage fixes the last hold and slew misses by threshold-voltage swaps. A
-trial strip on the first of these slices, T15 (`runs/top-t15.rst`), draws
-290.16 mW against the goal of 309.0 mW but misses hold by 12.2 ps in a BIST
-bus stage that spans two taps. The strip of 1.1 has not been built on
-S12c, release 1.1 has not been built from an empty folder, and it is not
-signed off. The figures in the rest of this section and in the table below
-are release 1.0's, with the power row added.
+stage fixes the last hold and slew misses by threshold-voltage swaps.
+
+The strip of 1.1 on S12c gives **SIGNOFF PASS** in run T16c
+(`runs/top-t16.rst`, not a release run): 29 checks, 290.39 mW in the workload against the goal of 309.0 mW, setup +61.6 ps, hold +2.3 ps at the fast corner, static IR drop 1.27%, DRC and LVS pass. Flat timing across
+both levels passes in every mode and corner (setup +52.0 ps, hold +2.0 ps
+at the fast corner, skew across a slice boundary 22.7 ps against 30). The
+trial strip T15 had missed hold by 12.2 ps between two BIST bus stages on
+neighbouring taps, so the strip's ECO now gives registers fed across taps
+15 ps more hold uncertainty for its repair, and the trim adds slower
+register flavours and 12 ps more hold on outputs that start in a slice.
+The project's own checks pass on S12c and T16c: flat timing, scan shift
+through all 68 chains and March C- from the TAP on the final netlists (each
+with its bad run refused), the four-state reset run, the SLVT share
+(17.2%), the floorplan and scan targets, and IR drop in scan shift
+(0.507% on VDD, 0.502% on VSS).
+
+Release 1.1 has not yet been built by one `make signoff` from an empty
+folder, and `--release` has not been run on it, so it is not released. The
+figures in the rest of this section and in the table below are release
+1.0's, with the power row added.
 
 **Release 1.0** is commit `5cad0e3`. `make signoff` on a fresh
 clone of it built both levels (slice run S11, strip run T14), reusing the
@@ -116,7 +129,7 @@ figures.
 | memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, a stuck bit read back with its macro through the TAP and the register block | T13 with S10 |
 | static IR drop | 2.0% top plus 0.4% slice | slice 0.262% on VDD, 0.283% on VSS; strip 1.71% on VDD, 1.61% on VSS (386.6 mW) | S10, T13 |
 | static IR drop in scan shift | 2.4% for both levels | 0.509% on VDD, 0.499% on VSS (slice 0.107%, top 0.403%), extracted parasitics (`scripts/ir_shift.sh`) | T13 with S10 |
-| workload power | 1.1 goal: slice 37.0 mW, strip 309.0 mW | 1.0: slice 46.84 mW, strip 386.6 mW; 1.1: slice 34.75 mW (signed off), strip 290.16 mW (trial, hold open) | S10, T13; S12c, T15 |
+| workload power | 1.1 goal: slice 37.0 mW, strip 309.0 mW | 1.0: slice 46.84 mW, strip 386.6 mW; 1.1: slice 34.75 mW, strip 290.39 mW (both signed off, not yet released) | S10, T13; S12c, T16c |
 | mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%) on the RTL of b995def; `mutants` and `coverage` pass in the sign-off of S10 and T13 | RTL runs, S10, T13 |
 
 ## RTL freeze
@@ -147,13 +160,6 @@ named in its commit.
 
 Release 1.1:
 
-- The strip has not been built on the signed-off slice S12c. Trial run T15
-  (on S12) misses hold by 12.2 ps at the fast corner on five endpoints of a
-  BIST bus stage whose two registers hang on taps 1 and 2: the trim
-  balances the taps at the slow corner, and at the fast one the capturing
-  register's clock then comes 69 ps after the launching one's, derates
-  included. The strip's ECO or trim needs a fix before the build from an
-  empty folder.
 - Release 1.1 has not been built by one `make signoff` from an empty build
   folder, and `--release` has not been run on it.
 - With a staging backlog draining at full rate, a slice draws 43.5 mW
@@ -170,6 +176,14 @@ Release 1.1:
   slice), and the top's BIST bus stages. The slice has no free-running
   register group of 16 bits or more.
 - Hand-off views of 1.1 have not been written.
+- Hold at the fast corner stays thin on the strip of 1.1: +2.0 ps flat and
+  +2.3 ps at sign-off (T16c). The taps' delay chains are longer than in
+  1.0 (the slice's port registers sit 29 ps later behind its clk pin), and
+  the trim balances them at the slow corner only. With both corners
+  loaded, the flow's constraints read the hold of outputs that start in a
+  slice 81 ps easier than sign-off does; the trim corrects this for those
+  ports alone, and the rest of the flow still repairs them on the easier
+  figure.
 
 Release 1.0:
 
