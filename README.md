@@ -49,7 +49,9 @@ over 40 um from their leaf buffer to a buffer of their own, and a new trim
 stage fixes the last hold and slew misses by threshold-voltage swaps.
 
 The strip of 1.1 on S12c gives **SIGNOFF PASS** in run T16c
-(`runs/top-t16.rst`, not a release run): 29 checks, 290.39 mW in the workload against the goal of 309.0 mW, setup +61.6 ps, hold +2.3 ps at the fast corner, static IR drop 1.27%, DRC and LVS pass. Flat timing across
+(`runs/top-t16.rst`, not a release run): 29 checks, 290.39 mW in the
+workload against the goal of 309.0 mW, setup +61.6 ps, hold +2.3 ps at the
+fast corner, static IR drop 1.27%, DRC and LVS pass. Flat timing across
 both levels passes in every mode and corner (setup +52.0 ps, hold +2.0 ps
 at the fast corner, skew across a slice boundary 22.7 ps against 30). The
 trial strip T15 had missed hold by 12.2 ps between two BIST bus stages on
@@ -60,7 +62,8 @@ The project's own checks pass on S12c and T16c: flat timing, scan shift
 through all 68 chains and March C- from the TAP on the final netlists (each
 with its bad run refused), the four-state reset run, the SLVT share
 (17.2%), the floorplan and scan targets, and IR drop in scan shift
-(0.507% on VDD, 0.502% on VSS).
+(0.507% on VDD, 0.502% on VSS). S12c was built with the scripts of commit
+`d847ec9` and T16c with those of `167d4c4`, which change no slice input.
 
 Release 1.1 has not yet been built by one `make signoff` from an empty
 folder, and `--release` has not been run on it, so it is not released. The
@@ -176,6 +179,12 @@ Release 1.1:
   slice), and the top's BIST bus stages. The slice has no free-running
   register group of 16 bits or more.
 - Hand-off views of 1.1 have not been written.
+- The strip's ECO route held one violation through most of its iterations
+  in both T16 (M2 spacing in slice 0's margin, so the stage kept the
+  routed database without the ECO) and T16b (cleared at the 32nd). A build
+  from an empty folder relies on the router repeating T16b exactly. A
+  fresh clone built the slice at 4 threads byte for byte as S12c's stages
+  at 8 through detailed routing, and was stopped there.
 - Hold at the fast corner stays thin on the strip of 1.1: +2.0 ps flat and
   +2.3 ps at sign-off (T16c). The taps' delay chains are longer than in
   1.0 (the slice's port registers sit 29 ps later behind its clk pin), and
