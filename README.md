@@ -281,8 +281,8 @@ them equal the earlier hand-off of T13 and S10 byte for byte. The SPEF
 differ in their date line, three slice SDC in the order of two derate
 lines, and the strip database in 8 bytes.
 
-The test command is `bash .ci/run`. It took 16 min 46 s on a clean clone
-with an empty HOME at commit `d847ec9` (30 min 45 s at `5cad0e3` beside the
+The test command is `bash .ci/run`. It took 15 min 58 s on a clean clone
+with an empty HOME at commit `35e96f1` (30 min 45 s at `5cad0e3` beside the
 release build's slice ECO on twelve threads).
 The testbench, mutants and coverage run beside the
 slice's flow through global placement, and the top's early run reads views
