@@ -28,6 +28,7 @@ module cce_meta_coalescer (
 
   logic [SLICES-1:0] closed;
   logic [SLICES-1:0] held;
+  logic [SLICES-1:0] held_next;
   logic [SLICES-1:0] grant;
   logic [4*SLICES-1:0] count;
   logic [4*SLICES-1:0] held_count;
@@ -144,13 +145,13 @@ module cce_meta_coalescer (
 
     assign move = closed[s] && (!held[s] || grant[s]);
 
+    assign held_next[s] = move || (held[s] && !grant[s]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held[s] <= 1'b0;
-      end else if (move) begin
-        held[s] <= 1'b1;
-      end else if (grant[s]) begin
-        held[s] <= 1'b0;
+      end else begin
+        held[s] <= held_next[s];
       end
     end
 
@@ -189,21 +190,24 @@ module cce_meta_coalescer (
 
   // Round-robin choice among send buffers, starting at the slice after the
   // last one served. The choice is registered, so that the arbiter does not
-  // sit in front of the wide output multiplexer. It is cleared for one cycle
-  // after each load, since the slice just served may still be marked held in
-  // that cycle.
+  // sit in front of the wide output multiplexer. It is made from the send
+  // buffers as they will stand after this cycle's grant and moves, so that a
+  // beat can be loaded in every cycle.
   logic [2:0] next_slice;
+  logic [2:0] start_slice;
   logic [SLICES-1:0] upper;
   logic [SLICES-1:0] candidates;
   logic [SLICES-1:0] pick;
   logic [1:0] output_count;
   logic load;
+  logic [2:0] chosen_slice;
 
-  assign upper = held & ~((SLICES'(1) << next_slice) - 1'b1);
-  assign candidates = (upper != '0) ? upper : held;
+  assign start_slice = load ? chosen_slice + 1'b1 : next_slice;
+  assign upper = held_next & ~((SLICES'(1) << start_slice) - 1'b1);
+  assign candidates = (upper != '0) ? upper : held_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || load) begin
+    if (!rst_n) begin
       pick <= '0;
     end else begin
       pick <= candidates & (~candidates + 1'b1);
@@ -215,7 +219,6 @@ module cce_meta_coalescer (
 
   // Selected beat
   logic [3:0] chosen_count;
-  logic [2:0] chosen_slice;
   logic [8*CODES-1:0] chosen_codes;
   logic [8*CODES-1:0] code_mask;
   logic [127:0] chosen_beat;

@@ -2193,6 +2193,18 @@ module cce_tb;
       end
       cs_ready_mode[s] = READY_ALWAYS;
     end
+    drain();
+
+    // Full rate with META_IDLE 1: a beat closes after every code, so the coalescer must write a
+    // closed beat into its output buffer in every cycle that an entry is free
+    set_meta_idle(32'h1);
+    first_accept_edge = -1;
+    ready_watch = 1'b1;
+    set_traffic(WORKLOAD_TILES / 4, CONTENT_RANDOM, 0);
+    wait_driver_idle(WORKLOAD_TILES + 2000);
+    clk_cycles(40);
+    ready_watch = 1'b0;
+    drain();
   endtask
 
   // Register block
