@@ -289,7 +289,13 @@ if {$top_mode eq "shift"} {
 }
 
 # Resets
-set async_resets [get_ports {rst_n hresetn trst_n}]
+# The fabric releases hresetn on an hclk edge, and the held-transfer flop
+# in the register block takes the first transfer after it, so the release
+# gets the AHB-Lite budget and its recovery and removal are timed.
+input_budget $fabric_clock -max [top_outside 1100 $fabric_period] [get_ports hresetn]
+input_budget $fabric_clock -min 0 [get_ports hresetn]
+
+set async_resets [get_ports {rst_n trst_n}]
 # Asserted asynchronously and released through a synchronizer, or for
 # trst_n directly with TMS high: a bound of one core period, no removal.
 set_max_delay 1000 -ignore_clock_latency -from $async_resets

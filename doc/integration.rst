@@ -328,9 +328,12 @@ the strip's registers and may capture an output at that edge.
      - ``shift``
 
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output
-with a load of 10 fF. ``rst_n``, ``hresetn`` and ``trst_n`` have no budget:
-they are asynchronous, and the strip bounds the path from each pin to its
-flops by 1 ns without a hold check.
+with a load of 10 fF. The fabric releases ``hresetn`` on an ``hclk`` edge, so
+its release has the budget of the other AHB-Lite inputs (1.1 ns outside,
+minimum 0), and its recovery and removal are timed at the register block's
+held-transfer flop and at its reset synchronizer. ``rst_n`` and ``trst_n`` are
+asynchronous and have no budget. The strip bounds the path from each of them to
+its flops by 1 ns without a hold check.
 
 In T13 every port meets its budget at every corner and in every mode
 (sign-off ``slack``). The smallest margins are 56.7 ps of setup on the
@@ -355,16 +358,16 @@ and resets, which also lists what each reset alone clears and what it leaves.
      - 16 ``clk`` cycles with ``clk`` running
      - asynchronous assertion, released through a two-stage synchronizer
      - the slices, the coalescer and the BIST controller enter and leave
-       reset on the same ``clk`` edge, a few edges after the pin changes
-       (the interface specification gives the count), so ports can still
-       transfer just after ``rst_n`` falls
+       reset on the same ``clk`` edge. The interface specification, section
+       Clocks and resets, gives the edge counts and the transfers that can
+       still happen after ``rst_n`` falls.
    * - ``hresetn``
      - 4 ``hclk`` cycles with ``hclk`` running
      - asynchronous assertion, release synchronous to ``hclk`` as AHB-Lite
        requires
      - the register block is in reset from the next ``hclk`` edge and leaves
-       it two edges after the release. A transfer in the first cycle is held
-       with ``hreadyout`` low and then completes.
+       it at the third edge after the release. A transfer in the first cycle
+       is held with ``hreadyout`` low and then completes.
    * - ``trst_n``
      - 20 ns, ``tck`` need not run
      - asynchronous, released with ``tms`` high
@@ -427,68 +430,33 @@ described in the VYATKA-CCE test description. For the chip:
 Power
 -----
 
-The strip has one supply, ``VDD`` with ``VSS``. Both rails are fed from bumps on
-a 50 um pitch over the whole strip, with the VSS bumps offset from the VDD
-bumps by half a pitch in both directions. Each bump has a 16 um pad, which
-lands on four 1.6 um M9 straps of its rail, 4 um apart, and the IR analysis
-feeds the rail along those four 16 um fingers.
+The strip has one supply, ``VDD`` with ``VSS``. Both rails are fed from one
+array of bumps at 50 um pitch over the whole strip, 23 columns by 4 rows
+centred on the die, with ``VDD`` and ``VSS`` alternating along every row and
+every column, so that no two bumps stand closer than 50 um. The M9 straps of
+the two rails alternate every 4 um, and each bump's 16 um pad lands on the two
+1.6 um straps of its rail under it. The IR analysis feeds the rail along those
+two 16 um fingers (1,564 feed points on each rail).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - bumps
-     - bump centres, x
-     - bump centres, y
-   * - VDD
-     - 88 (22 columns of 4)
-     - 39.78 + 50i um, i = 0 to 21
-     - 28, 78, 128, 178 um
-   * - VSS
-     - 69 (23 columns of 3)
-     - 14.78 + 50i um, i = 0 to 22
-     - 53, 103, 153 um
+     - bump centres
+   * - ``VDD``
+     - 46
+     - (14.084 + 50i, 22.24 + 50j) um with i + j even, i = 0 to 22, j = 0 to 3
+   * - ``VSS``
+     - 46
+     - the same with i + j odd
 
-The bump list is the one that the floorplan of T13 placed, and the same
-fingers are the IR analysis's feed points in the sign-off configuration
-(5,984 points on VDD, 4,692 on VSS).
-
-The figures below come from the power and IR checks of T13's full sign-off
-run. The workload is the testbench run ``test=workload`` in ``func`` at the
-typical corner, 0.70 V. Each slice counts with the 46.84 mW of its own run
-(S10), in which the SRAM macros count with what their Liberty models and the
-specification's estimates give, so these figures are estimates too. The
-current per bump is summed from that analysis's current file, over the M9
-segments and the vias that leave each bump's fingers, and the sums add up to
-the rail's current.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - VDD
-     - VSS
-   * - power of the strip
-     - 386.6 mW
-     - 386.6 mW
-   * - current per rail at that power
-     - 552.2 mA
-     - 552.2 mA
-   * - mean current per bump
-     - 6.28 mA
-     - 8.00 mA
-   * - largest current of a bump
-     - 19.8 mA, at (789.78, 128)
-     - 21.4 mA, at (1,064.78, 153)
-   * - per rail at 1.25 times the power
-     - 690 mA
-     - 690 mA
-   * - static drop in the top's grid
-     - 1.712% (12.0 mV) at slice 7, limit 2.0%
-     - 1.612% (11.3 mV) at slice 5, limit 2.0%
-   * - static drop inside a slice (S10)
-     - 0.262%, limit 0.4%
-     - 0.283%, limit 0.4%
+The strip has not been signed off on this bump map yet. On the floorplan, with
+each slice drawing an eighth of T16c's 290.4 mW and the top's own cells left
+out, OpenROAD's grid analysis gives a drop of 1.36% on ``VDD`` and 1.23% on
+``VSS`` at the typical corner, against the top's 2.0%. The same analysis gives
+1.24% on the earlier bump map, for which T16c's sign-off read 1.27%
+(runs/top-bumps.rst).
 
 The IR limit of the specification is 3% per rail at 1.25 times the workload's
 power, which is 2.4% at that power, shared as 2.0% for the top's grid and 0.4%

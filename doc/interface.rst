@@ -66,23 +66,36 @@ Reset lengths and the effect of each reset alone:
        ``test_mode``
      - all core-side and register-block state
 
-The registers of the slices and the coalescer are in reset from the sixth
-``clk`` edge after ``rst_n`` falls (four south-band stages and the slice's own
-reset register, since the synchronizer asserts at once), so ports can still
-transfer in that window. A core reset discards every tile that a slice holds, including a partly received
+The registers of the slices, the coalescer and the BIST controller are in
+reset from the sixth ``clk`` edge after ``rst_n`` falls (four south-band stages
+and the slice's own reset register, since the synchronizer asserts at once).
+Ports can still transfer at the first six ``clk`` edges after ``rst_n`` falls,
+and at none from the seventh. These registers leave reset at the eighth ``clk``
+edge after ``rst_n`` rises (two synchronizer stages, four south-band stages and
+the slice's reset register), or at the ninth when the rise comes so close to a
+``clk`` edge that the synchronizer misses it. ``rb_ready`` rises and the
+restart beat is offered from that edge.
+
+A pulse on ``rst_n`` that begins before the third ``clk`` edge after the
+previous release joins the previous reset, and one restart follows. A later
+pulse is a reset of its own. The release before it then gives a restart too,
+which the new reset may cut short, so that its restart beat or its restart code
+can be lost. Each restart advances the restart number.
+
+A core reset discards every tile that a slice holds, including a partly received
 tile, and every size code held in the coalescer. A BIST run in progress is
 abandoned, and the BIST status reads as idle, not done. A flush or BIST request
-from the register block or the TAP whose handshake is cut by a reset of either
-side may take effect or not; no other outcome is possible, and the handshake
-recovers by itself after the reset.
+from the register block or the TAP whose handshake is cut by, or made during, a
+reset of either side may take effect or not; no other outcome is possible, and
+the handshake recovers by itself after the reset.
 
 No port accepts a transfer while the logic behind it is in reset. ``rb_ready``
 is low while a slice is in reset, and ``cs_valid``, ``meta_valid`` are low.
 ``hreadyout`` is high while ``hresetn`` is low. An AHB-Lite transfer whose
-address phase is sampled on the first ``hclk`` edge after ``hresetn`` rises is
-held with ``hreadyout`` low in its data phase until the register block has left
-reset, and then completes normally (a write takes effect, a read returns the
-register's value).
+address phase is sampled on the first or second ``hclk`` edge after ``hresetn``
+rises is held with ``hreadyout`` low in its data phase until the register block
+has left reset, and then completes normally (a write takes effect, a read
+returns the register's value).
 
 Render-backend port (north edge)
 --------------------------------
@@ -120,9 +133,10 @@ metadata port always ready, a slice accepts one beat every cycle indefinitely,
 which gives the strip 128 GB/s, and ``rb_ready`` never falls after the first
 transfer.
 
-Latency: with no back-pressure and an empty slice, the first beat of a tile's
-compressed encoding is transferred on ``cs_*`` 16 ``clk`` cycles after the edge
-that transferred the tile's beat 0. The limit is 20 cycles.
+Latency: with no back-pressure, an empty slice and the tile's four beats on
+consecutive edges, the first beat of a tile's compressed encoding is transferred
+on ``cs_*`` 16 ``clk`` cycles after the edge that transferred the tile's beat 0.
+The limit is 20 cycles.
 
 Tile encoding
 -------------
@@ -264,10 +278,17 @@ across beats in the order the slice produced them.
 The coalescer closes a slice's beat when it holds 15 codes, when that slice has
 sent no code for ``META_IDLE`` core cycles while the beat holds at least one code
 (never when ``META_IDLE`` is 0), or when a flush request arrives while the beat
-holds at least one code. Slices with a closed beat are served round-robin, so
-the order of beats of different slices is free and a testbench must not depend
-on it. A slice whose beat is closed and not yet sent holds back its later codes,
-which in the end holds back its tiles at ``rb_ready``.
+holds at least one code. Slices with a closed beat are served round-robin, up to
+one beat per cycle, so the order of beats of different slices is free and a
+testbench must not depend on it. A slice whose beat is closed and not yet sent
+holds back its later codes, which in the end holds back its tiles at
+``rb_ready``. Codes held back behind a closed beat go into the next beat, which
+needs a close of its own (15 codes, the timeout or another flush).
+
+A new non-zero ``META_IDLE`` applies from the slice's next code. A count already
+running ends by the value it started with, and a beat that waited while the
+value was 0 closes as soon as a non-zero value arrives. After power-up the core
+side's value is arbitrary until the reset value has arrived.
 
 AHB-Lite register port (west edge)
 ----------------------------------
@@ -309,7 +330,8 @@ read returns the whole word. Unmapped addresses read as zero and ignore writes.
      - RO
      - see below
      - [0] ``BIST_BUSY``, [1] ``BIST_DONE``, [2] ``BIST_PASS``,
-       [3] ``BIST_REFUSED``, [4] ``FLUSH_PENDING``, [5] ``CONFIG_PENDING``
+       [3] ``BIST_REFUSED``, [4] ``FLUSH_PENDING``, [5] ``CONFIG_PENDING``,
+       [31:6] read as 0
    * - 0x010
      - ``BIST_FAIL``
      - RO
@@ -320,14 +342,19 @@ read returns the whole word. Unmapped addresses read as zero and ignore writes.
 Requests that meet on one resource:
 
 - A write to ``META_IDLE`` is carried to a core-side copy by a handshake.
-  ``CONFIG_PENDING`` is high until the core side has taken the value. A second
-  write to ``META_IDLE`` while ``CONFIG_PENDING`` is high is held with
-  ``hreadyout`` low until the previous value has been taken, so the core side
-  always ends with the last value written. A read returns the last value written.
-- ``FLUSH`` and ``BIST_START`` are carried by handshakes too. A write to
-  ``CTRL`` while either request is still in its handshake is held with
-  ``hreadyout`` low in the same way, whatever bits it sets. ``FLUSH_PENDING`` is high until the
+  ``CONFIG_PENDING`` is high until the core side has taken the value. A write
+  to ``META_IDLE`` while ``CONFIG_PENDING`` is high is held with ``hreadyout``
+  low until the previous value has been taken, so the core side always ends
+  with the last value written. A read returns the last value written.
+- ``FLUSH`` and ``BIST_START`` are carried by handshakes too. A ``CTRL`` write
+  that selects byte 0 is held with ``hreadyout`` low while either request is
+  in its handshake, whatever bits it sets. ``FLUSH_PENDING`` is high until the
   core side has taken the flush request.
+- A write to ``CTRL`` that does not select byte 0, or to ``META_IDLE`` that
+  selects neither byte 0 nor byte 1, changes nothing and is never held.
+- With ``clk`` at 1.0 GHz and ``hclk`` at 400 MHz, ``FLUSH_PENDING`` and
+  ``CONFIG_PENDING`` fall within 7 ``hclk`` cycles of the edge that ends the
+  write's data phase, or of ``hresetn`` rising.
 - A BIST request from the register block and one from the TAP (instruction
   ``MBIST_RUN``) start one run when either reaches the idle controller; a request
   that arrives while a run is in progress is ignored, and the status of that run

@@ -359,7 +359,9 @@ Shared logic
 The coalescer moves one code per cycle from a slice's input queue into that
 slice's beat. It closes the beat at 15 codes, after ``META_IDLE`` cycles without
 a code, or on a flush, and sends closed beats round-robin into an output
-buffer of two entries. A beat is written whenever an entry is free, and
+buffer of two entries. A beat is written whenever an entry is free, one in
+every cycle while closed beats wait, because the registered round-robin choice
+is made from the send buffers as they stand after the current cycle's grant.
 ``meta_data`` shows the entry at the read pointer. ``meta_ready`` arrives late
 from the L2 side, so it moves only the read pointer, the entry count and
 ``meta_valid``, and reaches no clock gate and no wide select. At full rate the eight slices make two codes per cycle, so with full

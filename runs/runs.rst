@@ -429,6 +429,16 @@ are given once global and detailed routing exist.
      - 0 after the ECO's full route
      - power 290.39 mW (goal 309.0)
      - `top-t16 <top-t16.rst>`_
+   * - B1
+     - strip, one alternating bump array
+     - floorplan (scratch, IR estimate)
+     -
+     -
+     -
+     -
+     -
+     - drop estimate 1.36% VDD, 1.23% VSS
+     - `top-bumps <top-bumps.rst>`_
 
 The pictures ``cce_slice_placed.png`` (run S4, placed), ``cce_slice_routed.png``
 (run S7, final, fill included), ``vyatka_cce_placed.png`` (run T6, globally

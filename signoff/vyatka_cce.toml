@@ -44,6 +44,13 @@ gds = "$slice_gds"
 lib = { slow = "$slice_views/cce_slice_slow.lib", fast = "$slice_views/cce_slice_fast.lib", typical = "$slice_views/cce_slice_typical.lib" }
 report = "build/signoff/cce_slice/report.json"
 
+# AHB-Lite releases HRESETn on an HCLK edge, so the release has the port's
+# budget against HCLK, like the other AHB-Lite inputs
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "bist"]
+input_ns = [0.0, 1.1]
+
 # Scan is stitched by placement after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
@@ -90,18 +97,6 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.rst_n_out", "u_core_reset_sync.stage1"]
 reason = "the core reset is asserted asynchronously and released through the core clock's reset synchroniser"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_fabric_reset_sync.rst_n_out", "u_fabric_reset_sync.stage1"]
-reason = "the fabric reset is asserted asynchronously and released through the fabric clock's reset synchroniser"
-
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["u_regs.held_valid"]
-reason = "the held-transfer flag is cleared by HRESETn itself, because AHB-Lite lets a master start a transfer on the first HCLK edge after HRESETn rises, before the synchronized reset is released; AHB-Lite deasserts HRESETn synchronously to HCLK"
 
 [[crossing]]
 scheme = "other"

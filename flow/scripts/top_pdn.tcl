@@ -25,12 +25,11 @@ add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -of
 # at 24 um), which is the M8 run between them. Each rail has a 1.9 um M8 strap every 6 um,
 # twice T8's copper: 1.1 um apart, since M8 wants 1 um beside long edges.
 add_pdn_stripe -grid strip -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0
-# pdngen drops every other strap where they stand 1.6 um apart, so the
-# gap is 2.4 um.
-foreach offset {7.7 11.7 15.7 19.7} {
-    add_pdn_stripe -grid strip -layer M9 -width 1.6 -pitch 50.0 -offset $offset -nets VSS
-    add_pdn_stripe -grid strip -layer M9 -width 1.6 -pitch 50.0 -offset [expr {$offset + 25.0}] -nets VDD
-}
+# M9 straps of the two rails alternate every 4 um over the whole strip, so
+# that every bump of the 50 um array (top_bumps.tcl) has two straps of its
+# own rail under its 16 um pad wherever it stands. pdngen drops every other
+# strap where they stand 1.6 um apart, so the gap is 2.4 um.
+add_pdn_stripe -grid strip -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid strip -layers {M1 M2}
 add_pdn_connect -grid strip -layers {M2 M5}
 add_pdn_connect -grid strip -layers {M5 M6}
