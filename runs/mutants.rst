@@ -68,6 +68,16 @@ draws differ in a few places, and survivor numbers are those of each run.
      - 96.7% (29 of 30)
      - 90% (18 of 20)
      - 10, 99, 104
+   * - slice
+     - coalescer loads a beat in every free cycle (RTL e16ede9)
+     - 93.3% (28 of 30)
+     - 90% (18 of 20)
+     - 11, 27, 99, 105
+   * - top
+     - coalescer loads a beat in every free cycle (RTL e16ede9)
+     - 96.7% (29 of 30)
+     - 95% (19 of 20)
+     - 10, 99
 
 The two rows of RTL b995def come from ``--only lock,design,bench,mutants,coverage``
 at each level, and coverage passed at both. Slice survivor 27 is the
@@ -93,6 +103,15 @@ The earlier two rows come from ``make bench`` (``--only
 lock,design,bench,mutants,coverage``) on the RTL after the two changes that
 keep ``rb_valid`` and ``meta_ready`` off clock-gate enables. The draw named the
 same survivors, for the same expressions, and coverage passed at both levels.
+
+The slice row of RTL e16ede9 draws the same survivors, for the same
+expressions, as the slice row of release 1.1 above. The top row comes from ``--only
+lock,design,bench,mutants,coverage`` with the testbench whose ``backpressure``
+run ends in a full-rate phase at ``META_IDLE`` 1, and coverage passed. Its
+survivor 10 is the clock-gate inversion of 10 above, and its control
+survivor 99 is the expression of 98 above: ``element`` bit 1 inverted on the
+hold input of its state multiplexer, which only the states outside ``ENTER``
+and ``MARCH`` select. Control mutant 104 was set aside by signoff's rule.
 
 Both levels pass the bench with the final bench files. The bench figures are
 unchanged: ``input_gb_per_s`` 128.02 and ``latency_cycles`` 16 at both

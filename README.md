@@ -22,7 +22,7 @@ use in a chip in `doc/integration.rst` and its production test in
 | release | commit | state |
 |---|---|---|
 | 1.0 | `5cad0e3` | SIGNOFF PASS at both levels with `--release` (runs S11, T14) |
-| 1.1 | not yet | SIGNOFF PASS at both levels on databases built stage by stage (runs S12c, T16c), not release runs; no build from an empty folder yet |
+| 1.1 | not yet | slice S12c and strip T16c gave SIGNOFF PASS stage by stage (not release runs); the strip's RTL, constraints and bump map have changed since T16c, and the strip has not been built again |
 
 Release 1.0 stays buildable from its commit: `git checkout 5cad0e3` in a
 clone with an empty `build/`, then `make NUM_CORES=12 -k -j3 signoff
@@ -64,6 +64,26 @@ with its bad run refused), the four-state reset run, the SLVT share
 (17.2%), the floorplan and scan targets, and IR drop in scan shift
 (0.507% on VDD, 0.502% on VSS). S12c was built with the scripts of commit
 `d847ec9` and T16c with those of `167d4c4`, which change no slice input.
+
+Three faults of the strip were mended after T16c, so T16c's figures are of
+the earlier design (commit `0fa253d` and the one before it):
+
+- The metadata coalescer cleared its registered round-robin choice in the
+  cycle after every load, so it wrote a closed beat only every other cycle.
+  With `META_IDLE` 1 to 3 every code closes a beat, and the strip then ran
+  at 55% to 68% of 128 GB/s. The choice is now made from the send buffers
+  as they stand after each grant. The testbench's `backpressure` run ends
+  with a full-rate phase at `META_IDLE` 1 and passes at both levels' RTL
+  runs (input 128.02 GB/s, latency 16 cycles).
+- `hresetn`'s release was not timed against `hclk`, although the register
+  block's held-transfer flop, which it clears directly, must see the first
+  `hclk` edge after it. It now has the AHB-Lite budget (1.1 ns outside,
+  minimum 0), so recovery and removal are timed in every mode and corner.
+- The IR analysis was fed from two offset bump arrays, 157 bumps with VDD
+  and VSS 35.4 um apart. The bumps are now one array at 50 um pitch,
+  23 x 4 with the rails alternating (46 each), over M9 straps of both
+  rails every 4 um. A floorplan estimate gives 1.36% on VDD against the
+  top's 2.0% (`runs/top-bumps.rst`); sign-off `ir` has not run on it.
 
 Release 1.1 has not yet been built by one `make signoff` from an empty
 folder, and `--release` has not been run on it, so it is not released. The
@@ -196,8 +216,7 @@ Release 1.1:
 
 Release 1.0:
 
-`signoff/pending` holds no row: nothing that `signoff` or the project's own
-checks judge is open on the release databases. What stays open:
+The release 1.0 databases had no open item. What stays open:
 
 - `make signoff` has not built both levels from an empty build folder in
   one invocation. For release 1.0 the slice's stages through detailed
