@@ -9,6 +9,9 @@ from the first review. Findings 13 to 16 came from a second reading of the plan
 after those fixes were in. Findings P1 to P5 came from a reading of the power
 plan of release 1.1 (macro clock gates, a staging bypass and more register
 gating) against the released RTL, flow hooks, testbench and macro models.
+Findings F1 to F3 came from a reading of the laid-out strip of release 1.1
+against the requirements and the interface specification, and F3 changes the
+plan's bump array.
 Each fix is now part of the specification, the interface specification or
 both.
 
@@ -236,10 +239,45 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        does not count at a release.
      - medium
      - A missed goal or an unanswered survivor is listed in
-       ``signoff/pending``, and the release is then SIGNOFF OPEN, which the
+       ``tb/pending``, and the release is then SIGNOFF OPEN, which the
        README states as not signed off.
-     - README and ``signoff/pending`` at the release
+     - README and ``tb/pending`` at the release
      - open
+   * - F1
+     - With ``META_IDLE`` 1 every code closes a beat. The coalescer cleared its
+       registered round-robin choice in the cycle after each load, so it
+       wrote a beat only every other cycle, and eight slices at full rate
+       ran at 55% of 128 GB/s with ``rb_ready`` falling.
+     - high
+     - The choice is made from the send buffers as they stand after the
+       current cycle's grant, starting after the slice just served, so a beat
+       is written in every cycle that an output entry is free.
+     - ``test=backpressure``, whose last phase runs 500 raw tiles a slice at
+       ``META_IDLE`` 1 with ``rb_ready`` watched
+     - passes at RTL
+   * - F2
+     - The fabric releases ``hresetn`` on ``hclk`` edge N and the chip's
+       wiring brings it to the pin 2 ns later. The release then reaches the
+       held-transfer flop inside its recovery window at edge N+1, and a
+       transfer sampled there completes while the block is in reset (a write
+       is lost, a read returns 0).
+     - medium
+     - The release has the AHB-Lite budget against ``hclk`` (1.1 ns outside),
+       so recovery and removal are timed at that flop and at the reset
+       synchronizer, and the integration notes state the budget.
+     - sign-off ``sdc`` and ``slack`` (recovery, removal) in every mode and
+       corner
+     - sdc passes on the synthesized strip; slack not run on a layout
+   * - F3
+     - Each rail had its own 50 um bump array, offset by 25 um, so each VDD
+       bump stood 35.4 um from a VSS bump and the IR sign-off fed each rail
+       from about twice the bumps that a 50 um pitch allows.
+     - medium
+     - One array at 50 um pitch with the rails alternating along rows and
+       columns, and M9 straps of both rails every 4 um so that every pad
+       lands on its own rail.
+     - sign-off ``ir`` and the project's IR in scan shift
+     - floorplan estimate 1.36%; not run on a layout
 
 The stock behavioural model of ``fakeregfile_128x64`` in the platform is
 single-port and writes ``new | old``. The staging and BIST simulations therefore

@@ -930,27 +930,33 @@ which keeps its clock slew within the limit.
 Power plan
 ----------
 
-Each rail is fed from bumps on a 50 um pitch over the whole strip, with VSS
-offset from VDD by half a pitch in both directions. The strip of 1,128.2 x 194.5 um
-has 88 VDD bumps (22 columns of four) and 69 VSS bumps (23 columns of three).
-Each bump is modelled as a pad on the M9 straps beneath
-it, not as a single point. The top grid has M7 vertical straps over the whole
-strip, which land on the slices' M6 pins, and M8 horizontal and M9 vertical
-straps. The top's signal routing stops at M7. The M1 and M2 rails of the bands
-and channels take their vias from M5 straps, which stop 0.54 um short of a
-slice, so that they still cross the last rail beside it.
+Both rails are fed from one array of bumps at 50 um pitch over the whole
+strip, 23 columns by 4 rows centred on the 1,128.2 x 194.5 um die, with VDD
+and VSS alternating along every row and every column (46 bumps each). No two
+bumps stand closer than 50 um, so each rail's own bumps form a lattice
+70.7 um apart on the diagonal, and no point of the strip is more than 50 um
+from a bump of either rail. Each bump is modelled as a pad on the M9 straps
+beneath it, not as a single point. The top grid has M7 vertical straps over
+the whole strip, which land on the slices' M6 pins, and M8 horizontal and M9
+vertical straps. The top's signal routing stops at M7. The M1 and M2 rails of
+the bands and channels take their vias from M5 straps, which stop 0.54 um
+short of a slice, so that they still cross the last rail beside it.
 
 M7 to M9 have about 0.4 ohm a square, so their straps carry most of the top's
-drop. Each rail has a group of four 1.6 um M9 straps under each column of its
-bumps, 2.4 um apart, all of them under the bump's 16 um pad, and a 1.9 um
+drop. M9 straps of 1.6 um alternate between the rails every 4 um over the
+whole strip, because every bump column carries both rails, and each 16 um pad
+covers two straps of its own rail wherever it stands. Each rail has a 1.9 um
 M8 strap every 6 um. In run T8 the drop at a slice grew with the distance
 from the slice's middle to the nearest bump column of the rail (8.9 mV at
 no distance, 14.8 mV at 24 um), which is the M8 run between them, so T9 has
-twice T8's M8 copper. M8 straps
-stand 1.1 um apart, since the rules want 1 um beside a long edge. M7 straps of 0.544 um stand every 10.8 um for each rail. M9 may
-be at most 2 um wide, so the pad is drawn as a 16 um finger on each of the
-four straps below it (the bump itself sits above M9, which this stack does
-not draw), and the IR analysis feeds the rail along those fingers.
+twice T8's M8 copper. M8 straps stand 1.1 um apart, since the rules want
+1 um beside a long edge. M7 straps of 0.544 um stand every 10.8 um for each
+rail. M9 may be at most 2 um wide, so the pad is drawn as a 16 um finger on
+each of the two straps of its rail below it (the bump itself sits above M9,
+which this stack does not draw), and the IR analysis feeds the rail along
+those fingers. On the floorplan, OpenROAD's grid analysis puts the top's drop
+at 1.36% on VDD (runs/top-bumps.rst), an estimate until the strip is signed
+off on this array.
 
 The static IR limit is 3% per rail at 1.25 times the power of the random-content
 workload in which every tile misses the history. Drop scales with power, so at
