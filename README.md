@@ -183,6 +183,16 @@ named in its commit.
 
 Release 1.1:
 
+- The strip has not been laid out with the coalescer mend, `hresetn`'s
+  budget and the one bump array (commits `e16ede9` and `0fa253d`), so
+  sign-off `slack` has not timed `hresetn`'s recovery and removal on a
+  layout, and sign-off `ir` and the project's IR in scan shift have not run
+  on the new array. `tb/pending` keeps the `gatesim` rows of both levels
+  until netlists built after the mend pass the full-rate phase. The slice's
+  inputs are unchanged, so S12c stands for it; a rebuild of the slice from
+  an empty folder on this machine reached its ECO stage and was stopped by
+  the end of the session (detailed routing took 2 h at 8 threads beside
+  other jobs, against about 64 min before).
 - Release 1.1 has not been built by one `make signoff` from an empty build
   folder, and `--release` has not been run on it.
 - With a staging backlog draining at full rate, a slice draws 43.5 mW
@@ -301,8 +311,9 @@ differ in their date line, three slice SDC in the order of two derate
 lines, and the strip database in 8 bytes.
 
 The test command is `bash .ci/run`. It took 15 min 58 s on a clean clone
-with an empty HOME at commit `35e96f1` (30 min 45 s at `5cad0e3` beside the
-release build's slice ECO on twelve threads).
+with an empty HOME at commit `35e96f1`, and passed in 42 min 20 s at
+`fdfb835` beside the slice's ECO route on eight threads (30 min 45 s at
+`5cad0e3` beside the release build's slice ECO on twelve threads).
 The testbench, mutants and coverage run beside the
 slice's flow through global placement, and the top's early run reads views
 of the globally placed slice. Results go to `build/`, which may be a link to
