@@ -439,6 +439,16 @@ are given once global and detailed routing exist.
      -
      - drop estimate 1.36% VDD, 1.23% VSS
      - `top-bumps <top-bumps.rst>`_
+   * - H1
+     - strip on B1's floorplan, hresetn budget
+     - clock tree (scratch)
+     -
+     -
+     - removal +32.5 (fast)
+     -
+     -
+     - recovery +964.8 (slow)
+     - `top-hresetn <top-hresetn.rst>`_
 
 The pictures ``cce_slice_placed.png`` (run S4, placed), ``cce_slice_routed.png``
 (run S7, final, fill included), ``vyatka_cce_placed.png`` (run T6, globally
