@@ -267,7 +267,8 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        synchronizer, and the integration notes state the budget.
      - sign-off ``sdc`` and ``slack`` (recovery, removal) in every mode and
        corner
-     - sdc passes on the synthesized strip; slack not run on a layout
+     - sdc passes on the synthesized strip; removal +32.5 ps after the clock
+       tree on a trial strip (H1); sign-off slack not run on a layout
    * - F3
      - Each rail had its own 50 um bump array, offset by 25 um, so each VDD
        bump stood 35.4 um from a VSS bump and the IR sign-off fed each rail

@@ -79,6 +79,8 @@ the earlier design (commit `0fa253d` and the one before it):
   block's held-transfer flop, which it clears directly, must see the first
   `hclk` edge after it. It now has the AHB-Lite budget (1.1 ns outside,
   minimum 0), so recovery and removal are timed in every mode and corner.
+  On a trial strip through the clock tree the flow's hold repair met
+  removal with +32.5 ps at the fast corner (`runs/top-hresetn.rst`).
 - The IR analysis was fed from two offset bump arrays, 157 bumps with VDD
   and VSS 35.4 um apart. The bumps are now one array at 50 um pitch,
   23 x 4 with the rails alternating (46 each), over M9 straps of both
