@@ -934,9 +934,11 @@ Both rails are fed from one array of bumps at 50 um pitch over the whole
 strip, 23 columns by 4 rows centred on the 1,128.2 x 194.5 um die, with VDD
 and VSS alternating along every row and every column (46 bumps each). No two
 bumps stand closer than 50 um, so each rail's own bumps form a lattice
-70.7 um apart on the diagonal, and no point of the strip is more than 50 um
-from a bump of either rail. Each bump is modelled as a pad on the M9 straps
-beneath it, not as a single point. The top grid has M7 vertical straps over
+70.7 um apart on the diagonal. No point inside the array, between its outer
+rows and columns of bumps, is more than 50 um from a bump of either rail.
+Outside them the distance grows to 54.7 um along the north and south edges
+and 67.8 um at the die's corners. Each bump is modelled as a pad on the M9
+straps beneath it, not as a single point. The top grid has M7 vertical straps over
 the whole strip, which land on the slices' M6 pins, and M8 horizontal and M9
 vertical straps. The top's signal routing stops at M7. The M1 and M2 rails of
 the bands and channels take their vias from M5 straps, which stop 0.54 um
@@ -954,9 +956,8 @@ twice T8's M8 copper. M8 straps stand 1.1 um apart, since the rules want
 rail. M9 may be at most 2 um wide, so the pad is drawn as a 16 um finger on
 each of the two straps of its rail below it (the bump itself sits above M9,
 which this stack does not draw), and the IR analysis feeds the rail along
-those fingers. On the floorplan, OpenROAD's grid analysis puts the top's drop
-at 1.36% on VDD (runs/top-bumps.rst), an estimate until the strip is signed
-off on this array.
+those fingers. Sign-off puts the top's drop at 1.57% on VDD and 1.44% on
+VSS in run T17 (runs/top-t17.rst).
 
 The static IR limit is 3% per rail at 1.25 times the power of the random-content
 workload in which every tile misses the history. Drop scales with power, so at
