@@ -198,7 +198,8 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        or a write, BIST included (``u_macro_gate`` in each macro wrapper).
      - ``test=bist_tap``, ``test=bist_regs``, the BIST run on the final
        netlist
-     - RTL runs pass; netlist run open
+     - RTL runs pass; the BIST run passes on the final netlists of S13 and
+       T17
    * - P2
      - The clock-tree hooks took every macro clock pin off its net and put
        all of a macro's pins back on the net of its first pin. With two gated
@@ -208,7 +209,8 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        gate off the tree and connect that gate's net again.
      - sign-off ``gatesim``, ``equiv``, ``rtl``, the BIST run on the final
        netlist
-     - sign-off checks pass in S12c; netlist BIST run open
+     - sign-off checks pass in S13 and T17; the BIST run passes on their
+       final netlists
    * - P3
      - With no sinks on the gated net while the tree is built, the old hook
        drove the macro pins straight from a bare gate: about 90 ps of slew at
@@ -222,8 +224,9 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        already models.
      - sign-off ``clocks``, ``slack`` at both corners, flat timing, the
        four-state reset run
-     - reset run passes; ``clocks`` and ``slack`` pass in S12c (hold
-       +3.2 ps); flat timing open
+     - reset run passes; ``clocks`` and ``slack`` pass in S13 (hold
+       +3.2 ps); flat timing passes on T17 with S13 (hold +2.5 ps at the
+       fast corner)
    * - P4
      - A staging bypass of one register gives a 15-cycle latency in place of
        the macro path's write on one edge and registered read on the next,
@@ -254,7 +257,8 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        is written in every cycle that an output entry is free.
      - ``test=backpressure``, whose last phase runs 500 raw tiles a slice at
        ``META_IDLE`` 1 with ``rb_ready`` watched
-     - passes at RTL
+     - passes at RTL and on the final netlists of both levels (sign-off
+       ``bench`` and ``gatesim``, runs S13 and T17)
    * - F2
      - The fabric releases ``hresetn`` on ``hclk`` edge N and the chip's
        wiring brings it to the pin 2 ns later. The release then reaches the
@@ -267,8 +271,8 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        synchronizer, and the integration notes state the budget.
      - sign-off ``sdc`` and ``slack`` (recovery, removal) in every mode and
        corner
-     - sdc passes on the synthesized strip; removal +32.5 ps after the clock
-       tree on a trial strip (H1); sign-off slack not run on a layout
+     - passes in run T17: removal +47.4 ps at the fast corner, recovery
+       +959.6 ps at the slow corner, in every mode
    * - F3
      - Each rail had its own 50 um bump array, offset by 25 um, so each VDD
        bump stood 35.4 um from a VSS bump and the IR sign-off fed each rail
@@ -278,7 +282,9 @@ runs were made by ``signoff run --only lock,design,bench`` at both levels.
        columns, and M9 straps of both rails every 4 um so that every pad
        lands on its own rail.
      - sign-off ``ir`` and the project's IR in scan shift
-     - floorplan estimate 1.36%; not run on a layout
+     - sign-off ``ir`` passes in run T17 (1.57% on VDD, 1.44% on VSS);
+       scan shift 0.545% on VDD and 0.519% on VSS against 2.4% for both
+       levels
 
 The stock behavioural model of ``fakeregfile_128x64`` in the platform is
 single-port and writes ``new | old``. The staging and BIST simulations therefore

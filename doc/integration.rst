@@ -451,34 +451,31 @@ two 16 um fingers (1,564 feed points on each rail).
      - 46
      - the same with i + j odd
 
-The strip has not been signed off on this bump map yet. On the floorplan, with
-each slice drawing an eighth of T16c's 290.4 mW and the top's own cells left
-out, OpenROAD's grid analysis gives a drop of 1.36% on ``VDD`` and 1.23% on
-``VSS`` at the typical corner, against the top's 2.0%. The same analysis gives
-1.24% on the earlier bump map, for which T16c's sign-off read 1.27%
-(runs/top-bumps.rst).
+The strip of run T17 is signed off on this bump map: sign-off ``ir`` reads
+1.57% on ``VDD`` and 1.44% on ``VSS`` for the top's grid in the workload,
+against the top's 2.0% (runs/top-t17.rst).
 
 The IR limit of the specification is 3% per rail at 1.25 times the workload's
 power, which is 2.4% at that power, shared as 2.0% for the top's grid and 0.4%
 for each slice. Drop in the package and the bumps is outside that budget.
 
 Release 1.1 gates each SRAM's clock and passes beats past the staging
-buffer while it is empty. Slice run S12c of release 1.1, which is signed
+buffer while it is empty. Slice run S13 of release 1.1, which is signed
 off, draws the figures below at the typical corner (the backlog figure is
-from S12, whose netlist differs from S12c's only in the ECO's repairs). The
-strip of 1.1 on S12c signs off in run T16c. Neither level has yet been
-built from an empty folder as a release, so the figures above stay those
-of release 1.0 until then.
+from S12, whose netlist differs from S13's only in the ECO's repairs). The
+strip of 1.1 on S13 signs off in run T17. Neither level has yet been
+built as a release (one ``make signoff`` from an empty folder with
+``--release``), so the hand-off views are still those of release 1.0.
 
 .. list-table::
    :header-rows: 1
 
    * - workload, per slice
      - release 1.0 (S10)
-     - release 1.1 (S12c)
+     - release 1.1 (S13)
    * - random raw tiles at full rate (``test=workload``)
      - 46.84 mW
-     - 34.75 mW
+     - 34.79 mW
    * - of which SRAM (with 13.0 mW of the specification's estimates), in S12
      - 30.31 mW
      - 16.22 mW
@@ -487,7 +484,7 @@ of release 1.0 until then.
      - 43.49 mW
    * - strip in the workload
      - 386.6 mW (T13)
-     - 290.39 mW (T16c)
+     - 290.55 mW (T17)
 
 A backlog builds when the stream stalls at full rate and lasts until the
 render backend pauses, since the staging buffer drains one beat a cycle.
@@ -495,9 +492,9 @@ In that state every slice in it draws about 43.5 mW, and a strip with all
 eight slices in it about 360 mW. Plan the supply for that case, not only
 for the workload.
 
-In scan shift at 100 MHz the strip takes 97.4 mW (11.7 mW per slice), about
-139 mA per rail, and the drop of both levels together is 0.509% on VDD and
-0.499% on VSS (``scripts/ir_shift.sh``, T13 with S10, typical corner).
+In scan shift at 100 MHz the strip takes 100.6 mW (12.1 mW per slice),
+about 144 mA per rail, and the drop of both levels together is 0.545% on VDD
+and 0.519% on VSS (``scripts/ir_shift.sh``, T17 with S13, typical corner).
 
 Hand-off views
 --------------

@@ -10,7 +10,7 @@ every tile's size code onto one port. An AHB-Lite register block, an IEEE
 shared logic. The target is ASAP7 at 1.0 GHz at the slow corner, with full
 scan. The slice is hardened once and placed eight times in one row.
 
-![Strip of run T16c, release 1.1, by unit: eight slices east of the shared logic, the coalescer (orange) and TAP at the west end, bus stages in the south band.](runs/vyatka_cce_units_t16c.png)
+![Strip of run T17, release 1.1 with its three mends, by unit: eight slices east of the shared logic, the coalescer (orange) and TAP at the west end, bus stages in the south band.](runs/vyatka_cce_units_t17.png)
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, the review of its plan in `doc/design_review.rst`, its
@@ -22,7 +22,7 @@ use in a chip in `doc/integration.rst` and its production test in
 | release | commit | state |
 |---|---|---|
 | 1.0 | `5cad0e3` | SIGNOFF PASS at both levels with `--release` (runs S11, T14) |
-| 1.1 | not yet | slice S12c and strip T16c gave SIGNOFF PASS stage by stage (not release runs); the strip's RTL, constraints and bump map have changed since T16c, and the strip has not been built again |
+| 1.1 | not yet | slice S13 (S12c rebuilt) gives SIGNOFF PASS (not a release run); the strip with its three mends (run T17) gives SIGNOFF PASS (29 checks, not a release run) |
 
 Release 1.0 stays buildable from its commit: `git checkout 5cad0e3` in a
 clone with an empty `build/`, then `make NUM_CORES=12 -k -j3 signoff
@@ -47,50 +47,50 @@ of 37.0 mW, setup +40.4 ps, hold +3.2 ps at the fast corner. It took two
 changes to the slice's flow after routing: the ECO moves registers that lie
 over 40 um from their leaf buffer to a buffer of their own, and a new trim
 stage fixes the last hold and slew misses by threshold-voltage swaps.
+Run S13 rebuilt the slice by `make signoff` (synthesis through detailed
+routing from an empty folder, the ECO on in a later invocation) and wrote
+S12c's GDS byte for byte. Its sign-off gave SIGNOFF PASS with 28 checks,
+`gatesim` included, on the testbench with the full-rate phase
+(`runs/top-t17.rst`), and 34.79 mW in the workload.
 
-The strip of 1.1 on S12c gives **SIGNOFF PASS** in run T16c
-(`runs/top-t16.rst`, not a release run): 29 checks, 290.39 mW in the
-workload against the goal of 309.0 mW, setup +61.6 ps, hold +2.3 ps at the
-fast corner, static IR drop 1.27%, DRC and LVS pass. Flat timing across
-both levels passes in every mode and corner (setup +52.0 ps, hold +2.0 ps
-at the fast corner, skew across a slice boundary 22.7 ps against 30). The
-trial strip T15 had missed hold by 12.2 ps between two BIST bus stages on
-neighbouring taps, so the strip's ECO now gives registers fed across taps
-15 ps more hold uncertainty for its repair, and the trim adds slower
-register flavours and 12 ps more hold on outputs that start in a slice.
-The project's own checks pass on S12c and T16c: flat timing, scan shift
-through all 68 chains and March C- from the TAP on the final netlists (each
-with its bad run refused), the four-state reset run, the SLVT share
-(17.2%), the floorplan and scan targets, and IR drop in scan shift
-(0.507% on VDD, 0.502% on VSS). S12c was built with the scripts of commit
-`d847ec9` and T16c with those of `167d4c4`, which change no slice input.
+The strip of 1.1 is run T17 (`runs/top-t17.rst`), built on S13 by the
+same `make signoff`, with three mends since the earlier strip T16c:
 
-Three faults of the strip were mended after T16c, so T16c's figures are of
-the earlier design (commit `0fa253d` and the one before it):
+- The metadata coalescer chooses its next slice from the send buffers as
+  they stand after each grant, so a closed beat is written in every cycle
+  that an output entry is free. Before, it cleared its registered choice
+  after every load and wrote a beat only every other cycle, and with
+  `META_IDLE` 1 to 3 the strip ran at 55% to 68% of 128 GB/s. The
+  testbench's `backpressure` run ends with a full-rate phase at
+  `META_IDLE` 1, and passes on the RTL and on the final netlists of both
+  levels (sign-off `bench` and `gatesim`).
+- `hresetn`'s release has the AHB-Lite budget against `hclk` (1.1 ns
+  outside, minimum 0), so recovery and removal at the register block's
+  held-transfer flop and the fabric reset synchronizer are timed in every
+  mode and corner. At sign-off the worst removal slack is +47.4 ps at the
+  fast corner and the worst recovery slack +959.6 ps at the slow corner.
+- The bumps are one array at 50 um pitch, 23 x 4 with VDD and VSS
+  alternating (46 each), over M9 straps of both rails every 4 um, and
+  sign-off `ir` and the IR run in scan shift are fed from it. Sign-off reads
+  1.57% on VDD and 1.44% on VSS against the top's 2.0% (T16c read 1.27% on
+  the earlier offset arrays).
 
-- The metadata coalescer cleared its registered round-robin choice in the
-  cycle after every load, so it wrote a closed beat only every other cycle.
-  With `META_IDLE` 1 to 3 every code closes a beat, and the strip then ran
-  at 55% to 68% of 128 GB/s. The choice is now made from the send buffers
-  as they stand after each grant. The testbench's `backpressure` run ends
-  with a full-rate phase at `META_IDLE` 1 and passes at both levels' RTL
-  runs (input 128.02 GB/s, latency 16 cycles).
-- `hresetn`'s release was not timed against `hclk`, although the register
-  block's held-transfer flop, which it clears directly, must see the first
-  `hclk` edge after it. It now has the AHB-Lite budget (1.1 ns outside,
-  minimum 0), so recovery and removal are timed in every mode and corner.
-  On a trial strip through the clock tree the flow's hold repair met
-  removal with +32.5 ps at the fast corner (`runs/top-hresetn.rst`).
-- The IR analysis was fed from two offset bump arrays, 157 bumps with VDD
-  and VSS 35.4 um apart. The bumps are now one array at 50 um pitch,
-  23 x 4 with the rails alternating (46 each), over M9 straps of both
-  rails every 4 um. A floorplan estimate gives 1.36% on VDD against the
-  top's 2.0% (`runs/top-bumps.rst`); sign-off `ir` has not run on it.
+T17 gives **SIGNOFF PASS** with 29 checks (not a release run): 290.55 mW
+in the workload against the goal of 309.0 mW, setup +11.1 ps, hold +2.5 ps
+at the fast corner, DRC and LVS pass. The project's own checks pass on S13
+and T17 (`runs/top-t17.rst`): flat timing in every mode and corner (setup
++11.1 ps, hold +2.5 ps at the fast corner, skew across a slice boundary
+24.2 ps against 30), scan shift through all 68 chains and March C- from the
+TAP on the final netlists (each with its bad run refused), the four-state
+reset run, the SLVT share (17.2%), the floorplan and scan targets, and IR
+drop in scan shift (0.545% on VDD, 0.519% on VSS against 2.4%). S13 and
+T17 were built by `make signoff` at commit `b3c5f87`, whose stage inputs
+are those of the commit that records them.
 
-Release 1.1 has not yet been built by one `make signoff` from an empty
-folder, and `--release` has not been run on it, so it is not released. The
-figures in the rest of this section and in the table below are release
-1.0's, with the power row added.
+Release 1.1 has not been built by one `make signoff` in one invocation
+from an empty folder, and `--release` has not been run on it, so it is
+not released. The figures in the rest of this section and in the table
+below are release 1.0's, with the power row added.
 
 **Release 1.0** is commit `5cad0e3`. `make signoff` on a fresh
 clone of it built both levels (slice run S11, strip run T14), reusing the
@@ -154,7 +154,7 @@ figures.
 | memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, a stuck bit read back with its macro through the TAP and the register block | T13 with S10 |
 | static IR drop | 2.0% top plus 0.4% slice | slice 0.262% on VDD, 0.283% on VSS; strip 1.71% on VDD, 1.61% on VSS (386.6 mW) | S10, T13 |
 | static IR drop in scan shift | 2.4% for both levels | 0.509% on VDD, 0.499% on VSS (slice 0.107%, top 0.403%), extracted parasitics (`scripts/ir_shift.sh`) | T13 with S10 |
-| workload power | 1.1 goal: slice 37.0 mW, strip 309.0 mW | 1.0: slice 46.84 mW, strip 386.6 mW; 1.1: slice 34.75 mW, strip 290.39 mW (both signed off, not yet released) | S10, T13; S12c, T16c |
+| workload power | 1.1 goal: slice 37.0 mW, strip 309.0 mW | 1.0: slice 46.84 mW, strip 386.6 mW; 1.1: slice 34.79 mW, strip 290.55 mW (both signed off, not yet released) | S10, T13; S13, T17 |
 | mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%) on the RTL of b995def; `mutants` and `coverage` pass in the sign-off of S10 and T13 | RTL runs, S10, T13 |
 
 ## RTL freeze
@@ -185,18 +185,18 @@ named in its commit.
 
 Release 1.1:
 
-- The strip has not been laid out with the coalescer mend, `hresetn`'s
-  budget and the one bump array (commits `e16ede9` and `0fa253d`), so
-  sign-off `slack` has not timed `hresetn`'s recovery and removal on a
-  layout, and sign-off `ir` and the project's IR in scan shift have not run
-  on the new array. `tb/pending` keeps the `gatesim` rows of both levels
-  until netlists built after the mend pass the full-rate phase. The slice's
-  inputs are unchanged, so S12c stands for it; a rebuild of the slice from
-  an empty folder on this machine reached its ECO stage and was stopped by
-  the end of the session (detailed routing took 2 h at 8 threads beside
-  other jobs, against about 64 min before).
+- The strip's setup margin at the slow corner is +11.1 ps at sign-off
+  (T17), on the metadata port: the coalescer's output read pointer selects
+  between its two entries for all 128 `meta_data` bits, and the path runs
+  through two buffers of that fanout and a NAND2x1 to the port against
+  500 ps outside. The flow's view after the trim read +44.6 ps. T16c had
+  +61.6 ps. Setup is met, but it is under the 25 ps that release 1.0
+  held, and why the flow and sign-off differ by 33 ps on this port was not
+  looked into.
 - Release 1.1 has not been built by one `make signoff` from an empty build
-  folder, and `--release` has not been run on it.
+  folder in one invocation, and `--release` has not been run on it. S13's
+  stages through detailed routing and the strip's synthesis came from an
+  earlier invocation in the same folder, reused by their keys.
 - With a staging backlog draining at full rate, a slice draws 43.5 mW
   (S12), over the workload's goal of 37.0 mW. The goals are set on the
   workload, and the case is given in `doc/integration.rst` for the chip's
@@ -212,13 +212,11 @@ Release 1.1:
   register group of 16 bits or more.
 - Hand-off views of 1.1 have not been written.
 - The strip's ECO route held one violation through most of its iterations
-  in both T16 (M2 spacing in slice 0's margin, so the stage kept the
-  routed database without the ECO) and T16b (cleared at the 32nd). A build
-  from an empty folder relies on the router repeating T16b exactly. A
-  fresh clone built the slice at 4 threads byte for byte as S12c's stages
-  at 8 through detailed routing, and was stopped there.
-- Hold at the fast corner stays thin on the strip of 1.1: +2.0 ps flat and
-  +2.3 ps at sign-off (T16c). The taps' delay chains are longer than in
+  in T16 (the stage then kept the routed database without the ECO) and
+  T16b (cleared at the 32nd). In T17 it ended clean at its seventh
+  iteration, but nothing in the flow rules out a kept violation.
+- Hold at the fast corner stays thin on the strip of 1.1: +2.5 ps flat and
+  +2.5 ps at sign-off (T17). The taps' delay chains are longer than in
   1.0 (the slice's port registers sit 29 ps later behind its clk pin), and
   the trim balances them at the slow corner only. With both corners
   loaded, the flow's constraints read the hold of outputs that start in a
