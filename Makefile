@@ -223,6 +223,17 @@ $(SLICE)/views_placed/cce_slice.lef: $(SLICE)/global_placed.odb
 	        RUN_SCRIPT=$(SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_placed_$$corner run || exit 1; \
 	done
 
+# Port paths of the strip in the flow's view, both corners loaded, for a
+# comparison with its sign-off; a scratch folder keeps the log out of the
+# strip's own
+PORT_VIEW_ODB ?= $(TOP)/trim.odb
+PORT_VIEW_SPEF ?= $(TOP_RESULTS)/5_5_trim_before.spef
+.PHONY: port-view
+port-view:
+	PORT_VIEW_ODB=$(PORT_VIEW_ODB) PORT_VIEW_SPEF=$(PORT_VIEW_SPEF) \
+	    $(ORFS) DESIGN_CONFIG=flow/vyatka_cce/config.mk WORK_HOME=build/port_view \
+	    RUN_SCRIPT=$(SCRIPTS)/port_view.tcl RUN_LOG_NAME_STEM=port_view run
+
 # Placed timing by mode
 $(SLICE)/timing_place.txt: $(SLICE)/placed.odb
 	for mode in func shift bist; do \

@@ -107,11 +107,15 @@ set_load 10 [all_outputs]
 # number, so that the launch or capture outside takes no derate of the
 # strip's own tree of about 1 ns. A session with both corners (the flow's
 # repairs) can't hold one number for each, so it counts from the register
-# nearest the mean, whose tree the timer derates too, and takes that derate
-# back out of the value: exact for setup at the slow corner and hold at the
-# fast one. Left in, it cost run T10's first tree stage about 60 ps of
-# setup and 28 ps of hold on every port path, and the hold buffers that
-# followed.
+# nearest the mean, and each value takes back the difference between that
+# register's arrival and the mean: exact for setup at the slow corner and
+# hold at the fast one. The timer takes the reference register's late
+# arrival for every setup check and its early arrival for every hold check,
+# on the outside launch of an input and on the outside capture of an output
+# alike, so an input's value takes the difference with one sign and an
+# output's with the other. Left out, the derate cost run T10's first tree
+# stage about 60 ps of setup and 28 ps of hold on every port path, and the
+# hold buffers that followed.
 source /opt/signoff/sdc.tcl
 proc port_reference {clock} {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -135,9 +139,16 @@ proc port_reference {clock} {
     if {![llength $values]} {
         return [dict create words $words input_max 0.0 input_min 0.0 output_max 0.0 output_min 0.0]
     }
-    set slow [expr {($::late_derate - 1.0) * [tcl::mathfunc::max {*}$values]}]
-    set fast [expr {(1.0 - $::early_derate) * [tcl::mathfunc::min {*}$values]}]
-    return [dict create words $words input_max [expr {-$slow}] input_min $fast output_max [expr {-$slow}] output_min $fast]
+    # The reference register's late arrival at the slow corner and early
+    # arrival at the fast one, against the mean there
+    set slow [lindex [lsort -real -stride 2 -index 1 $means] end-1]
+    set fast [lindex [lsort -real -stride 2 -index 1 $means] 0]
+    set vertex [lindex [[lindex $words end] vertices] 0]
+    set late [dict get [::clock_arrival::edges $vertex rise max] [list $name $slow rise]]
+    set early [dict get [::clock_arrival::edges $vertex rise min] [list $name $fast rise]]
+    set setup [sta::time_sta_ui [expr {$late - [dict get $means $slow]}]]
+    set hold [sta::time_sta_ui [expr {$early - [dict get $means $fast]}]]
+    return [dict create words $words input_max [expr {-$setup}] input_min [expr {-$hold}] output_max $setup output_min $hold]
 }
 proc input_budget {reference side ps ports args} {
     set_input_delay {*}[dict get $reference words] $side [expr {$ps + [dict get $reference input_[string range $side 1 end]]}] {*}$args $ports

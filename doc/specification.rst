@@ -902,10 +902,7 @@ in one: flat timing derates the slice's own clock tree on the launch side,
 which the slice's timing view does not carry (run T16b: ``cs_data[451]`` at
 -1.1 ps flat against +11.1 ps with the slice's timing view). The trim gives each such
 port 12 ps more than its hold margin by slower flavours of the strip's
-cells between the slice and the port. It counts the hold budget there from
-the fast corner's mean arrival at the strip's own registers, as sign-off
-does, because with both corners loaded the constraints count it from a
-reference register, which read the same port 81 ps easier.
+cells between the slice and the port.
 
 Inside the slice the tool builds one tree for the registers and clock gates.
 It would put the SRAMs on a tree of their own, clocked well before the
@@ -1048,10 +1045,13 @@ number, so the launch or capture outside takes no derate. Flat timing leaves
 the slices' registers out of the mean, as sign-off does with the slices as
 blocks, so both time the ports against the same reference. The flow's repairs time both
 corners in one session, where one number cannot serve both, so they count
-from the register nearest the mean and take its derate back out of the
-value: 5% of the slow corner's mean comes off each ``-max`` and 5% of the
-fast corner's is added to each ``-min``. That is exact for setup at the slow
-corner and hold at the fast one. Left derated, the reference register's tree
+from the register nearest the mean and take back the difference between
+its arrival and the mean: its late arrival at the slow corner for setup and
+its early arrival at the fast corner for hold. The timer takes these
+arrivals on an input's outside launch and on an output's outside capture
+alike, so the difference comes off an input's value and is added to an
+output's. That is exact for setup at the slow corner and hold at the fast
+one (runs/top-port-reference.rst). Left derated, the reference register's tree
 cost every port path about 60 ps of setup and 28 ps of hold, and the hold
 buffers that the flow added for it came back as setup misses.
 

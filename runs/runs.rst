@@ -461,14 +461,24 @@ are given once global and detailed routing exist.
      - `top-t17 <top-t17.rst>`_
    * - T17
      - strip of release 1.1 with the coalescer mend, ``hresetn``'s budget and the one bump array, on S13 (commit ``b3c5f87``)
-     - final; ``signoff run --record``: T17_STATE
+     - final; ``signoff run --record``: SIGNOFF PASS, 29 checks
      - +11.1 signed off (``meta_data``)
      - 0
-     - HOLD_T17 (fast), +2.5 flat
+     - +2.5 (fast), +2.5 flat
      - 0
      - 0 after the ECO's full route (seventh iteration)
-     - power T17_POWER mW (goal 309.0); IR 1.57% VDD, 1.44% VSS
+     - power 290.55 mW (goal 309.0); IR 1.57% VDD, 1.44% VSS
      - `top-t17 <top-t17.rst>`_
+   * - P1
+     - T17's trimmed database in the flow's two-corner view, constraints of ``b3c5f87`` and with the outputs' reference correction (``make port-view``)
+     - probe, no new layout
+     - +44.6 before, +11.1 now (sign-off +11.1)
+     -
+     - +2.0 before, +2.5 now (sign-off +2.5)
+     -
+     -
+     -
+     - `top-port-reference <top-port-reference.rst>`_
 
 The pictures ``cce_slice_placed.png`` (run S4, placed), ``cce_slice_routed.png``
 (run S7, final, fill included), ``vyatka_cce_placed.png`` (run T6, globally

@@ -281,10 +281,9 @@ register_hold_swaps "flow's mode" 2.0
 # sign-off (run T16b: cs_data[451] from slice 3 at -1.1 ps flat). The
 # strip's cells between a slice and such a port take slower flavours until
 # the port has 12 ps more than the margin, nearest the port first, while
-# the port keeps 20 ps of setup. With both corners loaded the constraints
-# count these budgets from a reference register, which read cs_data[451]
-# 81 ps easier than sign-off, so here the hold budget counts from the fast
-# corner's mean arrival at the strip's own registers, as sign-off's does.
+# the port keeps 20 ps of setup. The constraints count the hold budget
+# from the fast corner's mean arrival at the strip's own registers, as
+# sign-off does.
 proc port_path {name path_delay} {
     return [find_timing_paths -path_delay $path_delay -to [get_ports $name] -endpoint_path_count 1]
 }
@@ -295,26 +294,13 @@ proc slice_output_hold_swaps {margin} {
     set target [expr {$margin + 12.0}]
     set ports [get_ports {cs_valid[*] cs_last[*] cs_data[*] rb_ready[*]}]
 
-    # Setup as the constraints give it, since the extra hold budget below
-    # also takes over the ports' setup checks. A swap later costs a port
-    # what it adds to the port's latest arrival.
+    # Setup of each port before the swaps. A swap later costs a port what
+    # it adds to the port's latest arrival.
     set setup {}
     foreach path [find_timing_paths -path_delay max -to $ports -group_path_count 100000 -endpoint_path_count 1] {
         set arrival [get_property [lindex [get_property $path points] end] arrival]
         dict set setup [get_full_name [get_property $path endpoint]] [list [get_property $path slack] $arrival]
     }
-
-    lassign [::clock_arrival::measure clk] name pins means
-    set fast [lindex [lsort -real -stride 2 -index 1 $means] 0]
-    set own {}
-    dict for {pin corners} $pins {
-        if {![string match {g_slice\[*\].u_slice/*} [get_full_name $pin]]} {
-            lappend own [sta::time_sta_ui [dict get $corners $fast]]
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
-    set_output_delay -clock clk -min [expr {-$mean}] -add_delay $ports
-    utl::info FLW 112 [format "top_trim.tcl: slice outputs' hold counted from %.1f ps, the mean of %d registers at corner %s" $mean [llength $own] $fast]
 
     set misses {}
     foreach path [find_timing_paths -path_delay min -to $ports -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {

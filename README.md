@@ -84,8 +84,10 @@ and T17 (`runs/top-t17.rst`): flat timing in every mode and corner (setup
 TAP on the final netlists (each with its bad run refused), the four-state
 reset run, the SLVT share (17.2%), the floorplan and scan targets, and IR
 drop in scan shift (0.545% on VDD, 0.519% on VSS against 2.4%). S13 and
-T17 were built by `make signoff` at commit `b3c5f87`, whose stage inputs
-are those of the commit that records them.
+T17 were built by `make signoff` at commit `b3c5f87`. The strip's flow
+constraints and trim changed after T17 (`runs/top-port-reference.rst`),
+so `make signoff` now builds the strip again from its floorplan; the slice's
+inputs are unchanged, and sign-off reads the same constraints as before.
 
 Release 1.1 has not been built by one `make signoff` in one invocation
 from an empty folder, and `--release` has not been run on it, so it is
@@ -189,10 +191,13 @@ Release 1.1:
   (T17), on the metadata port: the coalescer's output read pointer selects
   between its two entries for all 128 `meta_data` bits, and the path runs
   through two buffers of that fanout and a NAND2x1 to the port against
-  500 ps outside. The flow's view after the trim read +44.6 ps. T16c had
-  +61.6 ps. Setup is met, but it is under the 25 ps that release 1.0
-  held, and why the flow and sign-off differ by 33 ps on this port was not
-  looked into.
+  500 ps outside. Setup is met, but under the 25 ps that release 1.0 held.
+  The flow read this port 122 ps easier than sign-off, and every output's
+  hold about 80 ps easier, because its two-corner port budgets corrected
+  outputs for the clock derate with the inputs' sign
+  (`runs/top-port-reference.rst`). The constraints now give the flow
+  sign-off's figures on every port path probed, but the strip has not been
+  laid out with them.
 - Release 1.1 has not been built by one `make signoff` from an empty build
   folder in one invocation, and `--release` has not been run on it. S13's
   stages through detailed routing and the strip's synthesis came from an
@@ -218,11 +223,8 @@ Release 1.1:
 - Hold at the fast corner stays thin on the strip of 1.1: +2.5 ps flat and
   +2.5 ps at sign-off (T17). The taps' delay chains are longer than in
   1.0 (the slice's port registers sit 29 ps later behind its clk pin), and
-  the trim balances them at the slow corner only. With both corners
-  loaded, the flow's constraints read the hold of outputs that start in a
-  slice 81 ps easier than sign-off does; the trim corrects this for those
-  ports alone, and the rest of the flow still repairs them on the easier
-  figure.
+  the trim balances them at the slow corner only. T17's flow repaired
+  output hold on a figure about 80 ps easier than sign-off's (above).
 
 Release 1.0:
 
@@ -273,6 +275,7 @@ project's sign-off. Only SIGNOFF PASS counts as signed off.
     make NUM_CORES=12 -k -j3 signoff SIGNOFF_ARGS="--release -j 8"   # both levels to GDS, signoff run at each, own-checks
     make -j3 handoff NUM_CORES=1 HANDOFF_RUN="release 1.0"           # hand-off views of both levels in build/handoff
     make own-checks         # flat timing, scan and BIST netlist runs, reset run, strip, floorplan, IR in shift
+    make port-view          # the strip's port paths in the flow's two-corner view, to set beside sign-off's
 
 The release was built by `make NUM_CORES=12 -k -j3 signoff` on a fresh
 clone of `5cad0e3` (`runs/release-1.0.rst`). `SIGNOFF_ARGS="--record"`
@@ -312,7 +315,8 @@ lines, and the strip database in 8 bytes.
 
 The test command is `bash .ci/run`. It took 15 min 58 s on a clean clone
 with an empty HOME at commit `35e96f1`, and passed in 42 min 20 s at
-`fdfb835` beside the slice's ECO route on eight threads (30 min 45 s at
+`fdfb835` beside the slice's ECO route on eight threads, and in 31 min 44 s
+at `df02691` beside probes of the strip on four threads (30 min 45 s at
 `5cad0e3` beside the release build's slice ECO on twelve threads).
 The testbench, mutants and coverage run beside the
 slice's flow through global placement, and the top's early run reads views
