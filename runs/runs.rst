@@ -469,6 +469,16 @@ are given once global and detailed routing exist.
      - 0 after the ECO's full route (seventh iteration)
      - power 290.55 mW (goal 309.0); IR 1.57% VDD, 1.44% VSS
      - `top-t17 <top-t17.rst>`_
+   * - T18
+     - strip of commit ``77f1fa0`` (outputs' reference correction) on S13
+     - final; sign-off running at the time of the record, ``slack`` passed
+     - +4.4 signed off (``meta_data``), +4.4 in the flow's view
+     - 0
+     - +6.2 (fast)
+     - 0
+     - 0 after the ECO's full route (eleventh iteration)
+     - 
+     - `top-t18 <top-t18.rst>`_
    * - P1
      - T17's trimmed database in the flow's two-corner view, constraints of ``b3c5f87`` and with the outputs' reference correction (``make port-view``)
      - probe, no new layout

@@ -1,0 +1,80 @@
+Strip run T18: the strip rebuilt with the outputs' reference correction
+======================================================================
+
+T18 is the strip of commit ``77f1fa0`` (the flow's two-corner port budgets
+with the outputs' own sign, ``runs/top-port-reference.rst``) on slice S13,
+built by ``make NUM_CORES=14 -k -j3 signoff-top own-checks
+SIGNOFF_ARGS="--record -j 8"`` from the strip's floorplan on. Its synthesis
+and the slice were kept by their keys. T17's databases were kept outside
+the build folder for comparison.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T17
+     - T18
+   * - clock tree, flow's view
+     - setup +68.0 ps, hold -14.3 ps
+     - setup +80.0 ps, hold -7.1 ps
+   * - global route, flow's view at the end of the stage
+     - setup +22.3 ps, hold +6.6 ps, no overflow
+     - setup -24.5 ps, hold +1.1 ps, no overflow
+   * - global route, constraints read again (probe)
+     - setup +48.4 ps, hold -6.7 ps
+     - setup -5.9 ps (``cs_ready[4]`` into slice 4), hold +7.3 ps
+   * - detailed route
+     - 5,713 violations after the first pass, none after the seventh iteration
+     - 5,627 after the first pass, none after the seventh iteration (1 h 22 min)
+   * - ECO, before its repair (routed extraction)
+     - setup -27.3 ps, hold -50.4 ps
+     - setup -64.9 ps, hold -34.2 ps
+   * - ECO, after the clock balance and repair
+     - see ``top-t17.rst``
+     - no setup miss; 331 hold misses mended by 13 buffers (worst +12.0 ps in the repair's view); 23,727 nets routed again
+
+The flow's report at the end of global routing reads the port budgets
+that the constraints computed before the stage's last clock balance
+moved the trees, so the probe (``estimate_parasitics -global_routing``
+after a new global route, then the constraints read again) gives the
+figures that the stage left. In both runs the stage repairs timing first
+(hold to a 24 ps margin) and balances the clock after its second global
+route. After that balance ``cs_ready[4]`` stood at +76.5 ps of hold and
+-5.9 ps of setup in T18, against +48.0 and +92.1 in T17, so the hold
+repair of T18 put more delay on that input than its final margin needed.
+Why the two runs differ by about 30 ps there was not traced further; the
+budgets that the repair read differ by the reference register's offset
+from the mean, which the old values left in. The ECO stage read -64.9 ps
+of setup on the routed extraction before its clock balance, and no setup
+miss after it. That the global-route stage repairs before its last clock
+balance is listed as open; it was not changed, so that T18 stays the
+layout of its commit.
+
+After the ECO's route (clean at its eleventh iteration, 0 violations) the
+trim read setup +11.2 ps and hold +0.4 ps before its work, swapped 92
+clock buffers, and ended at stage registers at most 9.8 ps from their
+slice, setup +4.4 ps and hold +6.2 ps in the flow's view. The slices'
+``clk`` pins ended 840.9 to 844.4 ps at the slow corner. The clock trim
+itself took setup from +11.2 to +1.4 ps, and the hold swaps brought it to
++4.4 ps.
+
+Sign-off (in progress)
+----------------------
+
+``signoff run signoff/vyatka_cce.toml --record -j 8`` on T18 had passed,
+24 minutes in: lock, size, placement, structure, design, grid, equiv,
+crossings, parasitics, electrical, slack, corners, macros, power,
+coverage, bench, rtl, gatesim, routing, clocks, exceptions, constrained
+and sdc. ``ir``, ``lvs``, ``mutants``, ``drc``, ``levels`` and ``goals``
+and the verdict were still running when this record was written, as were
+the project's own checks on T18.
+
+The worst slack in sign-off's ``slack`` (``timing/MODE/CORNER/sta.tsv``):
+setup +4.4 ps at the slow corner in ``func`` and ``bist``, on
+``meta_data[104]`` from the coalescer's output read pointer (the path of
+T17's +11.1 ps), and hold +6.2 ps at the fast corner (T17: +2.5 ps).
+These equal the flow's view after the trim, to the tenth of a picosecond,
+where T17's flow had read +44.6 ps of setup against sign-off's +11.1 ps.

@@ -86,8 +86,16 @@ reset run, the SLVT share (17.2%), the floorplan and scan targets, and IR
 drop in scan shift (0.545% on VDD, 0.519% on VSS against 2.4%). S13 and
 T17 were built by `make signoff` at commit `b3c5f87`. The strip's flow
 constraints and trim changed after T17 (`runs/top-port-reference.rst`),
-so `make signoff` now builds the strip again from its floorplan; the slice's
+so `make signoff` builds the strip again from its floorplan; the slice's
 inputs are unchanged, and sign-off reads the same constraints as before.
+
+Run T18 (`runs/top-t18.rst`) is the strip of commit `77f1fa0` on S13,
+with those constraints. Its flow's view after the trim reads setup
++4.4 ps and hold +6.2 ps, and sign-off's `slack` passes with the same
+figures (worst setup on `meta_data[104]` from the coalescer's read
+pointer). Its sign-off and the project's own checks were still running
+when this README was written, so T18 has no verdict here and T17 stays
+the strip whose figures are given above.
 
 Release 1.1 has not been built by one `make signoff` in one invocation
 from an empty folder, and `--release` has not been run on it, so it is
@@ -196,8 +204,12 @@ Release 1.1:
   hold about 80 ps easier, because its two-corner port budgets corrected
   outputs for the clock derate with the inputs' sign
   (`runs/top-port-reference.rst`). The constraints now give the flow
-  sign-off's figures on every port path probed, but the strip has not been
-  laid out with them.
+  sign-off's figures; on T18, laid out with them, the flow and sign-off
+  both read +4.4 ps, because the trim's clock swaps took setup from
+  +11.2 to +1.4 ps before its hold swaps. The global-route stage repairs
+  timing before its last clock balance, which moved one input into a
+  slice from its hold margin to -5.9 ps of setup in T18 (the ECO stage
+  mended it).
 - Release 1.1 has not been built by one `make signoff` from an empty build
   folder in one invocation, and `--release` has not been run on it. S13's
   stages through detailed routing and the strip's synthesis came from an
