@@ -471,7 +471,7 @@ are given once global and detailed routing exist.
      - `top-t17 <top-t17.rst>`_
    * - T18
      - strip of commit ``77f1fa0`` (outputs' reference correction) on S13
-     - final; sign-off running at the time of the record, ``slack`` passed
+     - final; sign-off running at the time of the record, ``slack`` passed; flat timing fails (``cs_ready[4]`` -26.2 ps)
      - +4.4 signed off (``meta_data``), +4.4 in the flow's view
      - 0
      - +6.2 (fast)

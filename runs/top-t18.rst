@@ -78,3 +78,22 @@ setup +4.4 ps at the slow corner in ``func`` and ``bist``, on
 T17's +11.1 ps), and hold +6.2 ps at the fast corner (T17: +2.5 ps).
 These equal the flow's view after the trim, to the tenth of a picosecond,
 where T17's flow had read +44.6 ps of setup against sign-off's +11.1 ps.
+
+Own checks: flat timing fails
+-----------------------------
+
+Flat timing (``scripts/flat_timing.sh``, both netlists with their
+extraction) fails T18 in ``func`` and ``bist`` at the slow corner:
+setup -26.2 ps, 16 endpoints, -113.3 ps in all, every one an input
+``cs_ready[4]``, ``[5]`` or ``[6]`` into its slice's packer (``u_pack``'s
+``fifo_write`` and ``fifo_read`` registers; worst -26.2 ps into slice 4).
+Hold passes (+5.8 ps at the fast corner), and ``shift`` passes. Sign-off
+reads the same inputs at the slice's timing view with +8.1 ps
+(``cs_ready[4]``), +8.7 and +10.7 ps of setup, and +62.8 ps of hold on
+``cs_ready[4]`` at the fast corner: the inputs carry more hold delay than
+they need, from the global-route stage's hold repair ahead of its clock
+balance (above), and the slice's view reads them about 34 ps easier than
+flat timing does inside the slice. Scan shift through all 68 chains passed
+on T18's netlists, with its bad run refused; the other own checks had not
+finished when this was written. T18 therefore has an own-check miss, and
+T17 stays the strip of record.

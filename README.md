@@ -93,9 +93,13 @@ Run T18 (`runs/top-t18.rst`) is the strip of commit `77f1fa0` on S13,
 with those constraints. Its flow's view after the trim reads setup
 +4.4 ps and hold +6.2 ps, and sign-off's `slack` passes with the same
 figures (worst setup on `meta_data[104]` from the coalescer's read
-pointer). Its sign-off and the project's own checks were still running
-when this README was written, so T18 has no verdict here and T17 stays
-the strip whose figures are given above.
+pointer). Flat timing fails T18 at the slow corner: inputs `cs_ready[4]`
+to `[6]` miss setup inside their slices by up to 26.2 ps, where sign-off,
+reading the slice's timing view, gives them +8.1 ps or more. They carry
+hold delay from the global-route stage's repair ahead of its last clock
+balance (+62.8 ps of hold at sign-off). T18's sign-off verdict and its
+other own checks were still running when this README was written, so T17
+stays the strip whose figures are given above.
 
 Release 1.1 has not been built by one `make signoff` in one invocation
 from an empty folder, and `--release` has not been run on it, so it is
