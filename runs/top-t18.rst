@@ -61,16 +61,13 @@ slice, setup +4.4 ps and hold +6.2 ps in the flow's view. The slices'
 itself took setup from +11.2 to +1.4 ps, and the hold swaps brought it to
 +4.4 ps.
 
-Sign-off (in progress)
-----------------------
+Sign-off
+--------
 
-``signoff run signoff/vyatka_cce.toml --record -j 8`` on T18 had passed,
-24 minutes in: lock, size, placement, structure, design, grid, equiv,
-crossings, parasitics, electrical, slack, corners, macros, power,
-coverage, bench, rtl, gatesim, routing, clocks, exceptions, constrained
-and sdc. ``ir``, ``lvs``, ``mutants``, ``drc``, ``levels`` and ``goals``
-and the verdict were still running when this record was written, as were
-the project's own checks on T18.
+``signoff run signoff/vyatka_cce.toml --record -j 8`` on T18 gave
+SIGNOFF PASS with 29 checks (drc 6,417 s): power 290.48 mW against the
+goal of 309.0 mW, setup +4.4 ps, hold +6.2 ps. ``runs/signoff.csv`` holds
+its strip rows.
 
 The worst slack in sign-off's ``slack`` (``timing/MODE/CORNER/sta.tsv``):
 setup +4.4 ps at the slow corner in ``func`` and ``bist``, on
@@ -94,6 +91,7 @@ reads the same inputs at the slice's timing view with +8.1 ps
 they need, from the global-route stage's hold repair ahead of its clock
 balance (above), and the slice's view reads them about 34 ps easier than
 flat timing does inside the slice. Scan shift through all 68 chains passed
-on T18's netlists, with its bad run refused; the other own checks had not
-finished when this was written. T18 therefore has an own-check miss, and
+on T18's netlists, as did March C- from the TAP and the four-state reset
+run, each with its bad run refused; the SLVT share, floorplan targets and
+IR in scan shift had not finished when this was written. T18 therefore has an own-check miss, and
 T17 stays the strip of record.

@@ -97,9 +97,9 @@ pointer). Flat timing fails T18 at the slow corner: inputs `cs_ready[4]`
 to `[6]` miss setup inside their slices by up to 26.2 ps, where sign-off,
 reading the slice's timing view, gives them +8.1 ps or more. They carry
 hold delay from the global-route stage's repair ahead of its last clock
-balance (+62.8 ps of hold at sign-off). T18's sign-off verdict and its
-other own checks were still running when this README was written, so T17
-stays the strip whose figures are given above.
+balance (+62.8 ps of hold at sign-off). T18's sign-off gives SIGNOFF PASS
+(29 checks, 290.48 mW), and scan, BIST and reset runs pass on it, but with
+the flat-timing miss T17 stays the strip whose figures are given above.
 
 Release 1.1 has not been built by one `make signoff` in one invocation
 from an empty folder, and `--release` has not been run on it, so it is
