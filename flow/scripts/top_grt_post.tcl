@@ -3,7 +3,8 @@
 # because a single pass refuses hold buffers wherever setup sits at its
 # margin. The strip is then routed globally again from scratch: the
 # incremental router spent over half an hour on the repaired trial top
-# without finishing.
+# without finishing. That route moves the clock trunks, so the tree is
+# balanced once more at the end.
 
 source [file join [file dirname [info script]] top_repair_procs.tcl]
 source [file join [file dirname [info script]] top_clock_procs.tcl]
@@ -68,5 +69,16 @@ set pins [slice_pin_arrivals]
 utl::info FLW 70 [format "top_grt_post.tcl: after routing again, slice clk pins from %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}[dict values $pins]] [tcl::mathfunc::max {*}[dict values $pins]]]
 source [file join [file dirname [info script]] top_grt_clock.tcl]
+
+# The repairs above came ahead of this balance, and the resizer cannot run
+# after it. Hold delay beyond the stage's margin on the balanced tree is
+# taken out again; the paths that the balance left short of hold go to the
+# ECO stage, which balances first and repairs after.
+read_sdc $::env(CCE_SDC_FILE)
+global_route -start_incremental
+remove_surplus_hold_buffers $::env(GRT_HOLD_MARGIN)
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_connect
 report_worst_slack -max
 report_worst_slack -min

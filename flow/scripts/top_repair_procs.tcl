@@ -191,3 +191,130 @@ proc remove_spare_hold_buffers {margin {dry_run 0}} {
     utl::info FLW 73 "top_repair_procs.tcl: [llength $removed] of [dict size $candidates] hold buffers on failing setup paths removed"
     return $removed
 }
+
+# Worst hold slack through a cell's input, less the cell's own delay on
+# that path, at each corner: what hold keeps once the cell is bypassed.
+# Unconstrained in the mode loaded: an empty string.
+proc hold_surplus {cell} {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set output_name [get_full_name $output]
+    set surplus ""
+    foreach scene {slow fast} {
+        foreach path [find_timing_paths -path_delay min -through $input -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+            set delay ""
+            set before ""
+            foreach point [get_property $path points] {
+                set name [get_full_name [get_property $point pin]]
+                if {$name eq $output_name && $before ne ""} {
+                    set delay [expr {[get_property $point arrival] - $before}]
+                }
+                set before [get_property $point arrival]
+            }
+            if {$delay eq ""} {
+                continue
+            }
+            set value [expr {[get_property $path slack] - $delay}]
+            if {$surplus eq "" || $value < $surplus} {
+                set surplus $value
+            }
+        }
+    }
+    return $surplus
+}
+
+# Hold buffers that a clock balance has made surplus: a hold repair that
+# ran before the balance padded paths against clock arrivals that the
+# balance then moved. On run T18's global route cs_ready[4] kept +76.5 ps of
+# hold against a 24 ps margin, and flat timing later missed setup on it by
+# 26.2 ps inside slice 4. The resizer refuses to work once a balance has
+# edited the database on global-route parasitics (EST-0104), so a buffer
+# whose hold surplus at both corners is at least margin is bypassed here in
+# the database, the largest surplus first, and each one is judged again on
+# the timing as it stands. Call it inside an incremental global route.
+proc remove_surplus_hold_buffers {margin} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^hold[0-9]+$} [$inst getName]] || ![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {[llength [[$output getNet] getBTerms]]} {
+            continue
+        }
+        set cell [get_cells [$inst getName]]
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set slack [get_property $input slack_min]
+        if {$slack > 1e4} {
+            continue
+        }
+        set delay [expr {min([get_property [get_pins -of_objects $cell -filter "direction == output"] arrival_min_rise] \
+            - [get_property $input arrival_min_rise], [get_property [get_pins -of_objects $cell -filter "direction == output"] arrival_min_fall] \
+            - [get_property $input arrival_min_fall])}]
+        if {$slack - $delay >= $margin} {
+            lappend candidates [list [$inst getName] [expr {$slack - $delay}]]
+        }
+    }
+
+    # Bypass: the buffer's loads move to its input net
+    set removed {}
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set name [lindex $candidate 0]
+        set surplus [hold_surplus [get_cells $name]]
+        if {$surplus eq "" || $surplus < $margin} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        lassign [$inst getLocation] x y
+        lappend removed [list $name [[$inst getMaster] getName] $x $y [$input_net getName] [$output_net getName] $loads]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+    }
+
+    # Scan shift holds test_mode at 1, which sensitizes TAP paths that the
+    # flow's mode keeps constant. A buffer whose former loads miss the margin
+    # there is put back as it was.
+    set ::env(SIGNOFF_MODE) shift
+    read_sdc $::env(CCE_SDC_FILE)
+    set_false_path -from [get_ports scan_en]
+    set restored 0
+    foreach entry [lreverse $removed] {
+        lassign $entry name master_name x y input_name output_name loads
+        set worst 1e30
+        foreach load $loads {
+            lassign $load load_inst load_pin
+            set slack [get_property [get_pins $load_inst/$load_pin] slack_min]
+            set worst [expr {min($worst, $slack)}]
+        }
+        if {$worst >= $margin} {
+            continue
+        }
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect [$block findNet $input_name]
+        set output_net [odb::dbNet_create $block $output_name]
+        [$inst findITerm Y] connect $output_net
+        foreach load $loads {
+            lassign $load load_inst load_pin
+            set iterm [[$block findInst $load_inst] findITerm $load_pin]
+            $iterm disconnect
+            $iterm connect $output_net
+        }
+        incr restored
+    }
+    unset ::env(SIGNOFF_MODE)
+    read_sdc $::env(CCE_SDC_FILE)
+    utl::info FLW 74 "top_repair_procs.tcl: [expr {[llength $removed] - $restored}] of [llength $candidates] hold buffers with $margin ps of surplus hold removed, $restored put back for scan shift"
+}
