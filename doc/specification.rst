@@ -862,6 +862,17 @@ their slice's, then each tap is delayed to its target, and then each early
 port-register leaf. The ECO stage does the same on extracted parasitics
 when routing has left the slices' ``clk`` pins more than 20 ps apart.
 
+Timing is repaired after each stage's last balance, because a hold buffer
+put in against the arrivals before a balance can be surplus after it, and
+its delay then costs setup that the strip's views do not show in full. The
+tree stage and the ECO stage balance first and repair after. The
+global-route stage has to repair on its first route, route again from
+scratch and balance on that route, and the resizer refuses to run once the
+balance has edited the database. So at the end of that stage every hold
+buffer whose hold slack at both corners, less its own delay, is still at
+least the stage's 24 ps margin is taken out, one at a time on the timing as
+it stands, and put back if its loads then miss that margin in scan shift.
+
 The ECO then routes the strip again in full, clock nets included, which
 moves the arrivals once more (run T12: slice pins 728.6 to 777.1 ps at the
 slow corner). Because each slice's stage registers stand at the west end of

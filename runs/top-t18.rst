@@ -92,6 +92,9 @@ they need, from the global-route stage's hold repair ahead of its clock
 balance (above), and the slice's view reads them about 34 ps easier than
 flat timing does inside the slice. Scan shift through all 68 chains passed
 on T18's netlists, as did March C- from the TAP and the four-state reset
-run, each with its bad run refused; the SLVT share, floorplan targets and
-IR in scan shift had not finished when this was written. T18 therefore has an own-check miss, and
-T17 stays the strip of record.
+run, each with its bad run refused. The SLVT share passed (17.2% of the strip, 8.8% of the top's own
+cells) and the floorplan check found no failure at either level. IR in
+scan shift read 0.09% on VDD and 0.11% on VSS in the slice and 0.45% on the strip's
+VDD; the session ended before the strip's VSS was solved, so that check
+has no result for T18. T18 therefore has an own-check miss, and T17 stays
+the strip whose figures the README gave at the time.
