@@ -871,7 +871,8 @@ scratch and balance on that route, and the resizer refuses to run once the
 balance has edited the database. So at the end of that stage every hold
 buffer whose hold slack at both corners, less its own delay, is still at
 least the stage's 24 ps margin is taken out, one at a time on the timing as
-it stands, and put back if its loads then miss that margin in scan shift.
+it stands, and put back if its loads then miss the 10 ps to which the
+stage repairs hold in scan shift.
 
 The ECO then routes the strip again in full, clock nets included, which
 moves the arrivals once more (run T12: slice pins 728.6 to 777.1 ps at the

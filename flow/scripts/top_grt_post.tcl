@@ -76,7 +76,7 @@ source [file join [file dirname [info script]] top_grt_clock.tcl]
 # ECO stage, which balances first and repairs after.
 read_sdc $::env(CCE_SDC_FILE)
 global_route -start_incremental
-remove_surplus_hold_buffers $::env(GRT_HOLD_MARGIN)
+remove_surplus_hold_buffers $::env(GRT_HOLD_MARGIN) $::env(HOLD_SLACK_MARGIN)
 global_route -end_incremental
 estimate_parasitics -global_routing
 global_connect

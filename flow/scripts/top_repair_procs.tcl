@@ -232,7 +232,7 @@ proc hold_surplus {cell} {
 # whose hold surplus at both corners is at least margin is bypassed here in
 # the database, the largest surplus first, and each one is judged again on
 # the timing as it stands. Call it inside an incremental global route.
-proc remove_surplus_hold_buffers {margin} {
+proc remove_surplus_hold_buffers {margin shift_margin} {
     set block [ord::get_db_block]
     set candidates {}
     foreach inst [$block getInsts] {
@@ -277,30 +277,33 @@ proc remove_surplus_hold_buffers {margin} {
             }
         }
         lassign [$inst getLocation] x y
-        lappend removed [list $name [[$inst getMaster] getName] $x $y [$input_net getName] [$output_net getName] $loads]
+        lappend removed [list $name [[$inst getMaster] getName] $x $y [$inst getOrient] [$input_net getName] [$output_net getName] $loads]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output_net
     }
 
     # Scan shift holds test_mode at 1, which sensitizes TAP paths that the
-    # flow's mode keeps constant. A buffer whose former loads miss the margin
-    # there is put back as it was.
+    # flow's mode keeps constant. A buffer whose former loads miss the shift
+    # repair's own margin there is put back as it was, in its row's
+    # orientation: run T19 put 61 back in R0 on MX rows, with VDD on the
+    # VSS rail, and the final report stopped (PSM-0069).
     set ::env(SIGNOFF_MODE) shift
     read_sdc $::env(CCE_SDC_FILE)
     set_false_path -from [get_ports scan_en]
     set restored 0
     foreach entry [lreverse $removed] {
-        lassign $entry name master_name x y input_name output_name loads
+        lassign $entry name master_name x y orient input_name output_name loads
         set worst 1e30
         foreach load $loads {
             lassign $load load_inst load_pin
             set slack [get_property [get_pins $load_inst/$load_pin] slack_min]
             set worst [expr {min($worst, $slack)}]
         }
-        if {$worst >= $margin} {
+        if {$worst >= $shift_margin} {
             continue
         }
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+        $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect [$block findNet $input_name]
