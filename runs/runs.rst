@@ -489,6 +489,16 @@ are given once global and detailed routing exist.
      -
      -
      - `top-port-reference <top-port-reference.rst>`_
+   * - T19
+     - strip of commit ``270391c`` (timing repair after each stage's last clock balance) on S13
+     - trim; final report stopped (PSM-0069: 61 hold buffers put back in R0 on MX rows); flat timing on the trimmed database passes
+     - +2.6 in the flow's view and flat (``meta_data``)
+     - 0
+     - +10.3 (flow), +5.8 flat
+     - 0
+     - 0 after the ECO's full route (eleventh iteration)
+     - 
+     - `top-t19 <top-t19.rst>`_
 
 The pictures ``cce_slice_placed.png`` (run S4, placed), ``cce_slice_routed.png``
 (run S7, final, fill included), ``vyatka_cce_placed.png`` (run T6, globally

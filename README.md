@@ -22,7 +22,7 @@ use in a chip in `doc/integration.rst` and its production test in
 | release | commit | state |
 |---|---|---|
 | 1.0 | `5cad0e3` | SIGNOFF PASS at both levels with `--release` (runs S11, T14) |
-| 1.1 | not yet | slice S13 (S12c rebuilt) gives SIGNOFF PASS (not a release run); the strip with its three mends (run T17) gives SIGNOFF PASS (29 checks, not a release run) |
+| 1.1 | not yet | slice S13 (S12c rebuilt) gives SIGNOFF PASS (not a release run); strip T17, built at `b3c5f87`, gives SIGNOFF PASS (29 checks, not a release run) with every own check passing; the strip that the tree now builds (run T20) is not finished |
 
 Release 1.0 stays buildable from its commit: `git checkout 5cad0e3` in a
 clone with an empty `build/`, then `make NUM_CORES=12 -k -j3 signoff
@@ -85,21 +85,32 @@ TAP on the final netlists (each with its bad run refused), the four-state
 reset run, the SLVT share (17.2%), the floorplan and scan targets, and IR
 drop in scan shift (0.545% on VDD, 0.519% on VSS against 2.4%). S13 and
 T17 were built by `make signoff` at commit `b3c5f87`. The strip's flow
-constraints and trim changed after T17 (`runs/top-port-reference.rst`),
-so `make signoff` builds the strip again from its floorplan; the slice's
-inputs are unchanged, and sign-off reads the same constraints as before.
+has changed since (`runs/top-port-reference.rst`, `runs/top-t19.rst`), so
+`make signoff` no longer builds T17; the slice's inputs are unchanged,
+and sign-off reads the same constraints as before.
 
-Run T18 (`runs/top-t18.rst`) is the strip of commit `77f1fa0` on S13,
-with those constraints. Its flow's view after the trim reads setup
-+4.4 ps and hold +6.2 ps, and sign-off's `slack` passes with the same
-figures (worst setup on `meta_data[104]` from the coalescer's read
-pointer). Flat timing fails T18 at the slow corner: inputs `cs_ready[4]`
-to `[6]` miss setup inside their slices by up to 26.2 ps, where sign-off,
-reading the slice's timing view, gives them +8.1 ps or more. They carry
-hold delay from the global-route stage's repair ahead of its last clock
-balance (+62.8 ps of hold at sign-off). T18's sign-off gives SIGNOFF PASS
-(29 checks, 290.48 mW), and scan, BIST and reset runs pass on it, but with
-the flat-timing miss T17 stays the strip whose figures are given above.
+The strip that `make signoff` builds from the tree has not been signed
+off since T17. Two strips followed on S13, each from a change to the
+strip's flow alone:
+
+- T18 (`runs/top-t18.rst`, commit `77f1fa0`, the flow's port budgets with
+  the outputs' own sign) gives SIGNOFF PASS (29 checks, 290.48 mW, setup
+  +4.4 ps, hold +6.2 ps), but flat timing fails it: `cs_ready[4]` to `[6]`
+  miss setup inside their slices by up to 26.2 ps at the slow corner. This
+  miss stands in `tb/pending`.
+- T19 (`runs/top-t19.rst`, commit `270391c`) repairs timing after each
+  stage's last clock balance, as the specification's clocking section
+  describes. Flat timing passes on its trimmed database in every mode and
+  corner (setup +2.6 ps on `meta_data[104]`, hold +5.8 ps at the fast
+  corner), but its final report stopped on 61 hold buffers that the
+  global-route stage had put back in the wrong orientation, so it has no
+  GDS and no sign-off.
+
+Since `ec25bbd` the flow puts such buffers back in their row's orientation.
+Its strip, run T20, reached detailed routing in the build folder with the
+same figures as T19 at the end of global routing (setup +22.1 ps, hold
++3.2 ps in the flow's view, 162 hold buffers bypassed, none put back); it
+has not been finished, signed off or checked.
 
 Release 1.1 has not been built by one `make signoff` in one invocation
 from an empty folder, and `--release` has not been run on it, so it is
@@ -210,10 +221,8 @@ Release 1.1:
   (`runs/top-port-reference.rst`). The constraints now give the flow
   sign-off's figures; on T18, laid out with them, the flow and sign-off
   both read +4.4 ps, because the trim's clock swaps took setup from
-  +11.2 to +1.4 ps before its hold swaps. The global-route stage repairs
-  timing before its last clock balance, which moved one input into a
-  slice from its hold margin to -5.9 ps of setup in T18 (the ECO stage
-  mended it).
+  +11.2 to +1.4 ps before its hold swaps. T19 reads +2.6 ps on the same
+  path, in the flow's view and in flat timing.
 - Release 1.1 has not been built by one `make signoff` from an empty build
   folder in one invocation, and `--release` has not been run on it. S13's
   stages through detailed routing and the strip's synthesis came from an
