@@ -210,6 +210,10 @@ named in its commit.
 
 Release 1.1:
 
+- The strip that the tree builds (T20) is not finished: its ECO, trim and
+  final stages, its sign-off and the own checks have not run. Until flat
+  timing passes on it, the `flat_timing` row stays in `tb/pending` with
+  T18's figure.
 - The strip's setup margin at the slow corner is +11.1 ps at sign-off
   (T17), on the metadata port: the coalescer's output read pointer selects
   between its two entries for all 128 `meta_data` bits, and the path runs
