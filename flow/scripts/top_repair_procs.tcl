@@ -225,13 +225,12 @@ proc hold_surplus {cell} {
 
 # Hold buffers that a clock balance has made surplus: a hold repair that
 # ran before the balance padded paths against clock arrivals that the
-# balance then moved. On run T18's global route cs_ready[4] kept +76.5 ps of
-# hold against a 24 ps margin, and flat timing later missed setup on it by
-# 26.2 ps inside slice 4. The resizer refuses to work once a balance has
-# edited the database on global-route parasitics (EST-0104), so a buffer
-# whose hold surplus at both corners is at least margin is bypassed here in
-# the database, the largest surplus first, and each one is judged again on
-# the timing as it stands. Call it inside an incremental global route.
+# balance then moved, and the extra delay costs setup further on. The
+# resizer refuses to work once a balance has edited the database on
+# global-route parasitics (EST-0104), so a buffer whose hold surplus at
+# both corners is at least margin is bypassed here in the database, the
+# largest surplus first, and each one is judged again on the timing as it
+# stands. Call it inside an incremental global route.
 proc remove_surplus_hold_buffers {margin shift_margin} {
     set block [ord::get_db_block]
     set candidates {}
@@ -284,9 +283,8 @@ proc remove_surplus_hold_buffers {margin shift_margin} {
 
     # Scan shift holds test_mode at 1, which sensitizes TAP paths that the
     # flow's mode keeps constant. A buffer whose former loads miss the shift
-    # repair's own margin there is put back as it was, in its row's
-    # orientation: run T19 put 61 back in R0 on MX rows, with VDD on the
-    # VSS rail, and the final report stopped (PSM-0069).
+    # repair's own margin there is put back as it was. Its orientation must
+    # follow its row, or its VDD pin lands on the VSS rail.
     set ::env(SIGNOFF_MODE) shift
     read_sdc $::env(CCE_SDC_FILE)
     set_false_path -from [get_ports scan_en]
