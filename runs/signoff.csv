@@ -15,16 +15,16 @@ cce_slice,timed_endpoints,68676
 cce_slice,wire_length_um,467633
 vyatka_cce,bench_input_gb_per_s,128.016
 vyatka_cce,bench_latency_cycles,16
-vyatka_cce,cell_area_um2,3536.69
+vyatka_cce,cell_area_um2,3492.93
 vyatka_cce,core_area_um2,216464
 vyatka_cce,die_area_um2,219406
 vyatka_cce,excepted_endpoints,925
 vyatka_cce,exceptions,13
-vyatka_cce,hold_slack_ns,0.006237
+vyatka_cce,hold_slack_ns,0.011611
 vyatka_cce,max_delays_ns,1
 vyatka_cce,period_ns,1
-vyatka_cce,power_mw,290.477
-vyatka_cce,setup_slack_ns,0.004427
+vyatka_cce,power_mw,290.306
+vyatka_cce,setup_slack_ns,0.005789
 vyatka_cce,synth_cells,10523
 vyatka_cce,timed_endpoints,35576
-vyatka_cce,wire_length_um,263106
+vyatka_cce,wire_length_um,263242
