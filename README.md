@@ -10,7 +10,7 @@ every tile's size code onto one port. An AHB-Lite register block, an IEEE
 shared logic. The target is ASAP7 at 1.0 GHz at the slow corner, with full
 scan. The slice is hardened once and placed eight times in one row.
 
-![Strip of run T17, release 1.1 with its three mends, by unit: eight slices east of the shared logic, the coalescer (orange) and TAP at the west end, bus stages in the south band.](runs/vyatka_cce_units_t17.png)
+![Strip of run T21, the strip that the tree builds, by unit: eight slices east of the shared logic, the coalescer (orange) and TAP at the west end, bus stages in the south band.](runs/vyatka_cce_units_t21.png)
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, the review of its plan in `doc/design_review.rst`, its
@@ -22,7 +22,7 @@ use in a chip in `doc/integration.rst` and its production test in
 | release | commit | state |
 |---|---|---|
 | 1.0 | `5cad0e3` | SIGNOFF PASS at both levels with `--release` (runs S11, T14) |
-| 1.1 | not yet | slice S13 (S12c rebuilt) gives SIGNOFF PASS (not a release run); strip T17, built at `b3c5f87`, gives SIGNOFF PASS (29 checks, not a release run) with every own check passing; the strip that the tree now builds (run T20) is not finished |
+| 1.1 | not yet | slice S13 and strip T21, both built by one `make signoff` from an empty build folder at `b85252d`, give SIGNOFF PASS (28 and 29 checks, not release runs), and every own check passes, flat timing included |
 
 Release 1.0 stays buildable from its commit: `git checkout 5cad0e3` in a
 clone with an empty `build/`, then `make NUM_CORES=12 -k -j3 signoff
@@ -75,47 +75,39 @@ same `make signoff`, with three mends since the earlier strip T16c:
   1.57% on VDD and 1.44% on VSS against the top's 2.0% (T16c read 1.27% on
   the earlier offset arrays).
 
-T17 gives **SIGNOFF PASS** with 29 checks (not a release run): 290.55 mW
-in the workload against the goal of 309.0 mW, setup +11.1 ps, hold +2.5 ps
-at the fast corner, DRC and LVS pass. The project's own checks pass on S13
-and T17 (`runs/top-t17.rst`): flat timing in every mode and corner (setup
-+11.1 ps, hold +2.5 ps at the fast corner, skew across a slice boundary
-24.2 ps against 30), scan shift through all 68 chains and March C- from the
-TAP on the final netlists (each with its bad run refused), the four-state
-reset run, the SLVT share (17.2%), the floorplan and scan targets, and IR
-drop in scan shift (0.545% on VDD, 0.519% on VSS against 2.4%). S13 and
-T17 were built by `make signoff` at commit `b3c5f87`. The strip's flow
-has changed since (`runs/top-port-reference.rst`, `runs/top-t19.rst`), so
-`make signoff` no longer builds T17; the slice's inputs are unchanged,
-and sign-off reads the same constraints as before.
+T17 gave SIGNOFF PASS with every own check passing, but the strip's flow
+has changed since, so `make signoff` no longer builds it. The strip that
+the tree builds is run T21 (`runs/top-t21.rst`), on slice S13. The flow
+now repairs timing only after each stage's last clock balance, as the
+specification's clocking section describes, and at the end of global
+routing it takes out hold buffers that the balance has made surplus. This
+mends a flat-timing miss of the strip of `77f1fa0` (run T18), where
+`cs_ready[4]` to `[6]` missed setup inside their slices by up to 26.2 ps
+(`runs/top-t18.rst`, `runs/top-t19.rst`).
 
-The strip that `make signoff` builds from the tree has not been signed
-off since T17. Two strips followed on S13, each from a change to the
-strip's flow alone:
+`make NUM_CORES=14 -k -j3 signoff SIGNOFF_ARGS="--record -j 8"` at commit
+`b85252d` built both levels from an empty build folder in 4 h 11 min to
+GDS, and the sign-off of both and the own checks in 1 h 25 min more. The
+slice's GDS is S13's byte for byte. Both levels give **SIGNOFF PASS** (not
+release runs):
 
-- T18 (`runs/top-t18.rst`, commit `77f1fa0`, the flow's port budgets with
-  the outputs' own sign) gives SIGNOFF PASS (29 checks, 290.48 mW, setup
-  +4.4 ps, hold +6.2 ps), but flat timing fails it: `cs_ready[4]` to `[6]`
-  miss setup inside their slices by up to 26.2 ps at the slow corner. This
-  miss stands in `tb/pending`.
-- T19 (`runs/top-t19.rst`, commit `270391c`) repairs timing after each
-  stage's last clock balance, as the specification's clocking section
-  describes. Flat timing passes on its trimmed database in every mode and
-  corner (setup +2.6 ps on `meta_data[104]`, hold +5.8 ps at the fast
-  corner), but its final report stopped on 61 hold buffers that the
-  global-route stage had put back in the wrong orientation, so it has no
-  GDS and no sign-off.
+- slice S13, 28 checks: setup +40.4 ps, hold +3.2 ps at the fast corner,
+  34.79 mW in the workload against the goal of 37.0 mW;
+- strip T21, 29 checks: setup +5.8 ps on `meta_data[108]`, hold +11.6 ps
+  at the fast corner, 290.31 mW against the goal of 309.0 mW, IR drop
+  1.57% on VDD and 1.44% on VSS against 2.0%, DRC and LVS pass.
 
-Since `ec25bbd` the flow puts such buffers back in their row's orientation.
-Its strip, run T20, reached detailed routing in the build folder with the
-same figures as T19 at the end of global routing (setup +22.1 ps, hold
-+3.2 ps in the flow's view, 162 hold buffers bypassed, none put back); it
-has not been finished, signed off or checked.
+The project's own checks pass on S13 and T21: flat timing in every mode
+and corner (setup +5.8 ps at the slow corner, hold +1.2 ps at the fast
+corner, skew across a slice boundary 23.9 ps against 30), scan shift
+through all 68 chains and March C- from the TAP on the final netlists
+(each with its bad run refused), the four-state reset run, the SLVT share
+(17.2%), the floorplan and scan targets, and IR drop in scan shift
+(0.545% on VDD, 0.519% on VSS against 2.4%). `signoff/pending` does not
+exist and `tb/pending` holds no row.
 
-Release 1.1 has not been built by one `make signoff` in one invocation
-from an empty folder, and `--release` has not been run on it, so it is
-not released. The figures in the rest of this section and in the table
-below are release 1.0's, with the power row added.
+`--release` has not been run on 1.1, so it is not released. The table
+below gives the figures of S13 and T21.
 
 **Release 1.0** is commit `5cad0e3`. `make signoff` on a fresh
 clone of it built both levels (slice run S11, strip run T14), reusing the
@@ -125,7 +117,7 @@ same build folder (see Open items), and
 checks and the strip with 30. The project's own checks pass on the same
 databases, and `make handoff` wrote the views from them. The final GDS of
 both levels are byte for byte those of runs S10 and T13, which had been
-built stage by stage, so the figures below keep those runs' names. The
+built stage by stage, so the figures in this section keep those runs' names. The
 record is `runs/release-1.0.rst`; this README and that record were
 committed after the release commit and change no stage's inputs.
 
@@ -158,29 +150,32 @@ Each figure names its run, and `runs/runs.rst` lists the runs. S11 and T14
 wrote the same databases as S10 and T13, and their sign-off gave the same
 figures.
 
+The targets against the strip that the tree builds, S13 and T21, from
+the one invocation of `make signoff` at `b85252d`:
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, slice | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | +37.5 ps setup in func and bist, routed and extracted (`signoff run`) | S10 |
-| slice hold | met at slow and fast | +1.6 ps at the fast corner | S10 |
-| core clock, slow corner, strip | 1.0 GHz | +56.7 ps in func and bist, +376.9 ps in shift | T13 |
-| strip hold | met at slow and fast | +2.9 ps at the fast corner | T13 |
-| clock-pin slew | 60 ps at typical | slice 52.3 ps; strip 26.0 ps | S10, T13 |
-| port skew | 5% of the period | slice 14.2 ps; strip 18.8 ps | S10, T13 |
-| skew across a slice boundary | 30 ps, flat timing | 17.8 ps at the slow corner (`scripts/flat_timing.sh`, every mode and corner passes) | T13 with S10 |
-| strip throughput | at least 128 GB/s | 128.02 GB/s | bench test=workload |
-| first-beat latency | at most 20 cycles | 16 cycles | bench test=workload |
-| slice size, `HISTORY_ENTRIES` 8 to 16 | 48,740 cells (frozen netlist; first estimate 27,000) | 48,742 cells at 8 entries | S9, S10 |
-| top's own logic | 10,669 cells (frozen netlist; first estimate 14,000) | 10,549 cells after synthesis (sign-off `size`), 21,591 logic cells routed, most of the rest hold buffers for TCK | T12 |
-| SLVT share | at most 28% of the strip | 18.7% (top 9.6%), `scripts/check_strip.py` | T13 with S10 |
-| slice starting utilization | 54% | 53.7% (die 128.304 x 168.48 um) | S8, same outline and placement in S9 and S10 |
-| strip outline | about 6:1 | 1,128.2 x 194.48 um, 5.80:1 | T13 |
-| channels between slices | at most 10 um | 8.6 um | T13 |
-| scan chains | 8 per slice, 4 at the top, within 5% | 1,145 flops in every slice chain, 962 to 963 at the top; all 68 shift on the final netlists | T13 with S10 |
-| memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, a stuck bit read back with its macro through the TAP and the register block | T13 with S10 |
-| static IR drop | 2.0% top plus 0.4% slice | slice 0.262% on VDD, 0.283% on VSS; strip 1.71% on VDD, 1.61% on VSS (386.6 mW) | S10, T13 |
-| static IR drop in scan shift | 2.4% for both levels | 0.509% on VDD, 0.499% on VSS (slice 0.107%, top 0.403%), extracted parasitics (`scripts/ir_shift.sh`) | T13 with S10 |
-| workload power | 1.1 goal: slice 37.0 mW, strip 309.0 mW | 1.0: slice 46.84 mW, strip 386.6 mW; 1.1: slice 34.79 mW, strip 290.55 mW (both signed off, not yet released) | S10, T13; S13, T17 |
-| mutants, coverage | signoff bars | slice 93.3% (control 95%), top 96.7% (control 90%) on the RTL of b995def; `mutants` and `coverage` pass in the sign-off of S10 and T13 | RTL runs, S10, T13 |
+| core clock, slow corner, slice | 1.0 GHz, 5% OCV, 30 ps setup uncertainty | +40.4 ps setup in func and bist, routed and extracted (`signoff run`) | S13 |
+| slice hold | met at slow and fast | +3.2 ps at the fast corner | S13 |
+| core clock, slow corner, strip | 1.0 GHz | +5.8 ps in func and bist, +360.5 ps in shift | T21 |
+| strip hold | met at slow and fast | +11.6 ps at the fast corner (+29.8 ps at the slow) | T21 |
+| clock-pin slew | 60 ps at typical | slice 38.8 ps; strip 38.7 ps | S13, T21 |
+| port skew | 5% of the period | slice 19.2 ps; strip 25.8 ps | S13, T21 |
+| skew across a slice boundary | 30 ps, flat timing | 23.9 ps at the slow corner (`scripts/flat_timing.sh`, every mode and corner passes, setup +5.8 ps, hold +1.2 ps at the fast corner) | T21 with S13 |
+| strip throughput | at least 128 GB/s | 128.02 GB/s | bench test=workload, sign-off `bench` of S13 and T21 |
+| first-beat latency | at most 20 cycles | 16 cycles | bench test=workload, sign-off `bench` of S13 and T21 |
+| slice size, `HISTORY_ENTRIES` 8 to 16 | 48,740 cells (frozen netlist; first estimate 27,000) | 49,552 cells at 8 entries after synthesis of release 1.1's RTL (44,902 without buffers and ties, sign-off `size`) | S13 |
+| top's own logic | 10,669 cells (frozen netlist; first estimate 14,000) | 10,523 cells after synthesis (sign-off `size`), 21,545 cells placed, most of the rest hold buffers for TCK | T21 |
+| SLVT share | at most 28% of the strip | 17.2% (top 8.8%), `scripts/check_strip.py` | T21 with S13 |
+| slice starting utilization | 54% | 54.4% (die 128.304 x 168.48 um), `scripts/check_floorplan.py` | S13 |
+| strip outline | about 6:1 | 1,128.2 x 194.48 um, 5.80:1 | T21 |
+| channels between slices | at most 10 um | 8.6 um | T21 |
+| scan chains | 8 per slice, 4 at the top, within 5% | 1,177 to 1,178 flops in every slice chain, 962 to 963 at the top; all 68 shift on the final netlists | T21 with S13 |
+| memory BIST from the TAP | passes, fault read back | March C- passes on the final netlists, a stuck bit read back with its macro through the TAP and the register block | T21 with S13 |
+| static IR drop | 2.0% top plus 0.4% slice | slice 0.313% on VDD, 0.358% on VSS; strip 1.57% on VDD, 1.44% on VSS (290.31 mW) | S13, T21 |
+| static IR drop in scan shift | 2.4% for both levels | 0.545% on VDD, 0.519% on VSS, extracted parasitics (`scripts/ir_shift.sh`) | T21 with S13 |
+| workload power | 1.1 goal: slice 37.0 mW, strip 309.0 mW | slice 34.79 mW, strip 290.31 mW (release 1.0: 46.84 and 386.6 mW) | S13, T21 |
+| mutants, coverage | signoff bars | slice 93.3% (control 90%), top 96.7% (control 95%); `mutants` and `coverage` pass in the sign-off of S13 and T21 | S13, T21 |
 
 ## RTL freeze
 
@@ -210,27 +205,15 @@ named in its commit.
 
 Release 1.1:
 
-- The strip that the tree builds (T20) is not finished: its ECO, trim and
-  final stages, its sign-off and the own checks have not run. Until flat
-  timing passes on it, the `flat_timing` row stays in `tb/pending` with
-  T18's figure.
-- The strip's setup margin at the slow corner is +11.1 ps at sign-off
-  (T17), on the metadata port: the coalescer's output read pointer selects
-  between its two entries for all 128 `meta_data` bits, and the path runs
-  through two buffers of that fanout and a NAND2x1 to the port against
-  500 ps outside. Setup is met, but under the 25 ps that release 1.0 held.
-  The flow read this port 122 ps easier than sign-off, and every output's
-  hold about 80 ps easier, because its two-corner port budgets corrected
-  outputs for the clock derate with the inputs' sign
-  (`runs/top-port-reference.rst`). The constraints now give the flow
-  sign-off's figures; on T18, laid out with them, the flow and sign-off
-  both read +4.4 ps, because the trim's clock swaps took setup from
-  +11.2 to +1.4 ps before its hold swaps. T19 reads +2.6 ps on the same
-  path, in the flow's view and in flat timing.
-- Release 1.1 has not been built by one `make signoff` from an empty build
-  folder in one invocation, and `--release` has not been run on it. S13's
-  stages through detailed routing and the strip's synthesis came from an
-  earlier invocation in the same folder, reused by their keys.
+- The strip's setup margin at the slow corner is +5.8 ps at sign-off and
+  flat (T21), on the metadata port: the coalescer's output read pointer
+  selects between its two entries for all 128 `meta_data` bits, and the
+  path runs through two buffers of that fanout and a NAND2x1 to the port
+  against 500 ps outside. Setup is met, but under the 25 ps that release
+  1.0 held. The ECO's own view read -10.2 ps there before its repair.
+- `--release` has not been run on 1.1. Its one `make signoff` from an
+  empty build folder (S13 and T21) used `--record`, which `--release`
+  cannot be given with.
 - With a staging backlog draining at full rate, a slice draws 43.5 mW
   (S12), over the workload's goal of 37.0 mW. The goals are set on the
   workload, and the case is given in `doc/integration.rst` for the chip's
@@ -247,13 +230,14 @@ Release 1.1:
 - Hand-off views of 1.1 have not been written.
 - The strip's ECO route held one violation through most of its iterations
   in T16 (the stage then kept the routed database without the ECO) and
-  T16b (cleared at the 32nd). In T17 it ended clean at its seventh
-  iteration, but nothing in the flow rules out a kept violation.
-- Hold at the fast corner stays thin on the strip of 1.1: +2.5 ps flat and
-  +2.5 ps at sign-off (T17). The taps' delay chains are longer than in
-  1.0 (the slice's port registers sit 29 ps later behind its clk pin), and
-  the trim balances them at the slow corner only. T17's flow repaired
-  output hold on a figure about 80 ps easier than sign-off's (above).
+  T16b (cleared at the 32nd). In T17 and T21 it ended clean, at the
+  seventh and the sixth iteration, but nothing in the flow rules out a
+  kept violation.
+- Hold at the fast corner is thin in flat timing: +1.2 ps on `scan_in[48]`
+  into a scan input of slice 6 (T21), where the strip's sign-off, which
+  reads the slice through its timing view, gives +11.6 ps. Why the two
+  differ by 10 ps was not looked into. The trim balances the taps' delay
+  chains at the slow corner only.
 
 Release 1.0:
 
