@@ -326,11 +326,9 @@ them equal the earlier hand-off of T13 and S10 byte for byte. The SPEF
 differ in their date line, three slice SDC in the order of two derate
 lines, and the strip database in 8 bytes.
 
-The test command is `bash .ci/run`. It took 15 min 58 s on a clean clone
-with an empty HOME at commit `35e96f1`, and passed in 42 min 20 s at
-`fdfb835` beside the slice's ECO route on eight threads, and in 31 min 44 s
-at `df02691` beside probes of the strip on four threads (30 min 45 s at
-`5cad0e3` beside the release build's slice ECO on twelve threads).
+The test command is `bash .ci/run`. It passed in 20 min 4 s on a clean
+clone with an empty HOME at commit `071ce66`, with nothing else running,
+and took 15 min 58 s at `35e96f1`.
 The testbench, mutants and coverage run beside the
 slice's flow through global placement, and the top's early run reads views
 of the globally placed slice. Results go to `build/`, which may be a link to
